@@ -14,10 +14,13 @@ NUM_CORES ?= 8
 # The platform overwrites DONT_USE_CELLS in the design configuration, so it
 # goes on make's command line.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
 FLOW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_ORFS_DIR) \
   DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk WORK_HOME=$(FLOW_BUILD) FLOW_VARIANT=$(FLOW_VARIANT) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' VERILOG_FILES='$(FLOW_VERILOG)' \
   $(FLOW_ARGS)
+
+FLOW_LAYOUT_ORFS = $(FLOW_ORFS) DESIGN_CONFIG=$(FLOW_ROOT)/flow/layout.mk
 
 FLOW_VERILOG ?= $(addprefix $(FLOW_ROOT)/,$(shell jq -r '.files[]' $(FLOW_ROOT)/design.json))
 FLOW_RTL := $(FLOW_ROOT)/design.json $(FLOW_VERILOG)
@@ -35,6 +38,14 @@ FLOW_PLACE_INPUTS := $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan
   $(addprefix $(FLOW_ROOT)/flow/,rules.tcl place_resize.tcl place_repair.tcl \
     supply_connect.tcl)
 
+FLOW_LAYOUT_CONFIG := $(FLOW_CONFIG) $(FLOW_ROOT)/flow/layout.mk $(FLOW_ROOT)/flow/rules.tcl \
+  $(FLOW_ROOT)/flow/supply_connect.tcl $(FLOW_FUNC_SDC)
+FLOW_CTS_INPUTS := $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(FLOW_LAYOUT_CONFIG) \
+  $(addprefix $(FLOW_ROOT)/flow/,cts_pre.tcl scan_stitch.tcl clock_gates.tcl cts_post.tcl)
+FLOW_GRT_INPUTS := $(FLOW_RESULTS)/4_cts.odb $(FLOW_LAYOUT_CONFIG) $(FLOW_ROOT)/flow/grt_pre.tcl
+FLOW_ROUTE_INPUTS := $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_LAYOUT_CONFIG)
+FLOW_FINAL_INPUTS := $(FLOW_RESULTS)/5_route.odb $(FLOW_LAYOUT_CONFIG)
+
 # Hash of the listed files and of the settings that reach the tools. Comment
 # and blank lines of scripts and constraints do not count.
 define update_hash
@@ -50,13 +61,17 @@ define update_hash
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(notdir $@) changed"; fi
 endef
 
-.PHONY: flow-netlist flow-synth flow-floorplan flow-place flow-report flow-image flow-check \
+.PHONY: flow-netlist flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-final flow-report flow-image flow-check \
   flow-ci FORCE
 
 flow-netlist: $(FLOW_STAMPS)/netlist.done
 flow-synth: $(FLOW_STAMPS)/synth.done
 flow-floorplan: $(FLOW_STAMPS)/floorplan.done
 flow-place: $(FLOW_STAMPS)/place.done
+flow-cts: $(FLOW_STAMPS)/cts.done
+flow-grt: $(FLOW_STAMPS)/grt.done
+flow-route: $(FLOW_STAMPS)/route.done
+flow-final: $(FLOW_STAMPS)/final.done
 
 $(FLOW_STAMPS)/netlist.hash: FORCE
 	$(call update_hash,$(FLOW_NETLIST_INPUTS))
@@ -88,6 +103,49 @@ $(FLOW_STAMPS)/place.done: $(FLOW_STAMPS)/place.hash
 	$(FLOW_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
 	  do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	touch $@
+
+# CLOCK TREE TO GDS
+# These stages read layout.mk, which adds their settings to config.mk.
+$(FLOW_STAMPS)/cts.hash: $(FLOW_STAMPS)/place.done FORCE
+	$(call update_hash,$(FLOW_CTS_INPUTS))
+
+$(FLOW_STAMPS)/cts.done: $(FLOW_STAMPS)/cts.hash
+	$(FLOW_LAYOUT_ORFS) do-4_1_cts do-4_cts
+	touch $@
+
+$(FLOW_STAMPS)/grt.hash: $(FLOW_STAMPS)/cts.done FORCE
+	$(call update_hash,$(FLOW_GRT_INPUTS))
+
+$(FLOW_STAMPS)/grt.done: $(FLOW_STAMPS)/grt.hash
+	$(FLOW_LAYOUT_ORFS) do-5_1_grt
+	touch $@
+
+$(FLOW_STAMPS)/route.hash: $(FLOW_STAMPS)/grt.done FORCE
+	$(call update_hash,$(FLOW_ROUTE_INPUTS))
+
+$(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.hash
+	$(FLOW_LAYOUT_ORFS) do-5_2_route do-5_3_fillcell \
+	  do-5_route do-5_route.sdc
+	touch $@
+
+$(FLOW_STAMPS)/final.hash: $(FLOW_STAMPS)/route.done FORCE
+	$(call update_hash,$(FLOW_FINAL_INPUTS))
+
+$(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.hash
+	$(FLOW_LAYOUT_ORFS) do-6_1_fill do-6_1_fill.sdc \
+	  do-6_final.sdc do-6_report do-gds
+	touch $@
+
+# HAND-OFF VIEWS
+FLOW_VIEWS := $(FLOW_ROOT)/build/views
+.PHONY: flow-views
+flow-views: $(FLOW_STAMPS)/final.done
+	mkdir -p $(FLOW_VIEWS)
+	for corner in WC BC; do \
+	  $(FLOW_LAYOUT_ORFS) CORNERS=$$corner VIEWS_DIR=$(FLOW_VIEWS) run \
+	    RUN_SCRIPT=$(FLOW_ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	done
+	cp $(addprefix $(FLOW_RESULTS)/6_final.,gds v spef sdc) $(FLOW_VIEWS)/
 
 # REPORTS AND CHECKS ON THE PLACED DATABASE
 # These read the database as it stands, without running the flow first.

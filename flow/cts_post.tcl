@@ -1,0 +1,125 @@
+set block [ord::get_db_block]
+
+# The port behind a clock net through buffers alone, or nothing
+proc buffered_root { net } {
+  while { $net != "NULL" } {
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getIoType] == "INPUT" } {
+        return [$bterm getName]
+      }
+    }
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver == "NULL" || ![string match BUF* [[$driver getMaster] getName]] } {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# SRAM CLOCKS
+# Each SRAM gets a buffer of its own beside its clock pin, fed from the net
+# that drives its nearest ungated leaf buffer's driver. The SRAM is then
+# clocked about one buffer stage ahead of the registers around it, and that
+# early clock carries most of the 50 ps hold at its inputs; repair covers
+# the rest. Hung on a tree net directly, three SRAM pins had slowed one
+# branch to a 700 ps slew.
+set db [ord::get_db]
+set sram_buffer_master [$db findMaster BUFx4_ASAP7_75t_L]
+set leaf_buffers {}
+foreach inst [$block getInsts] {
+  if { ![string match clkbuf* [$inst getName]] } {
+    continue
+  }
+  set output [[$inst findITerm Y] getNet]
+  set leaf 0
+  foreach iterm [$output getITerms] {
+    if { [$iterm isInputSignal] && [regexp {^(SDF|DFF|ICG)} [[[$iterm getInst] getMaster] getName]] } {
+      set leaf 1
+      break
+    }
+  }
+  if { $leaf } {
+    lappend leaf_buffers $inst
+  }
+}
+
+proc net_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getInst]
+    }
+  }
+  return "NULL"
+}
+
+set index 0
+foreach entry $::sram_clock_pins {
+  lassign $entry name original
+  set sram [$block findInst $name]
+  set pin [$sram findITerm clk]
+  lassign [$pin getAvgXY] found x y
+  set nearest "NULL"
+  set best 1e18
+  foreach buffer $leaf_buffers {
+    if { [buffered_root [[$buffer findITerm A] getNet]] != $original } {
+      continue
+    }
+    lassign [[$buffer findITerm A] getAvgXY] found bx by
+    set distance [expr { abs($bx - $x) + abs($by - $y) }]
+    if { $distance < $best } {
+      set best $distance
+      set nearest $buffer
+    }
+  }
+  if { $nearest == "NULL" } {
+    utl::error FLW 971 "$name: no ungated leaf buffer on $original"
+  }
+  set source [[$nearest findITerm A] getNet]
+  set upper [net_driver $source]
+  if { $upper != "NULL" && [string match BUF* [[$upper getMaster] getName]] } {
+    set source [[$upper findITerm A] getNet]
+  }
+  set buffer [odb::dbInst_create $block $sram_buffer_master "sram_clock_buffer_$index"]
+  set net [odb::dbNet_create $block "sram_clock_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  $buffer setLocation [expr { int($x) }] [expr { int($y) }]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 972 "$name: clock buffer on [$source getName]"
+  incr index
+}
+detailed_placement
+global_connect
+
+# CONSTRAINTS AGAINST THE BUILT TREE
+# Port budgets count from the registers' mean arrival, so the constraints
+# are read again now. Scan enable and test mode stay free, so that repair
+# also sees the shift paths' hold.
+set ::clock_tree_built 1
+source $::env(FUNC_SDC_FILE)
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+set_propagated_clock [all_clocks]
+
+# TIMING REPAIR AT BOTH CORNERS
+# Setup repair covers the worst tenth of the endpoints here, and global
+# routing repairs again with its own parasitics.
+set ::env(TNS_END_PERCENT) 10
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+global_connect
+estimate_parasitics -placement
+report_tns -digits 1
+report_wns -digits 1
+report_worst_slack -min -digits 1

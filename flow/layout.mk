@@ -1,0 +1,24 @@
+# Settings from the clock tree to the GDS. The stages up to placement read
+# config.mk alone, so a change here never reruns them.
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# CLOCK TREE
+# Timing is repaired in cts_post.tcl, once the constraints are read again
+# against the built tree.
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/supply_connect.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
+
+# DETAILED ROUTE
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/supply_connect.tcl
+
+# The flow unsets SDC_FILE after synthesis; cts_post.tcl reads it again.
+export FUNC_SDC_FILE := $(FUNC_SDC)
