@@ -133,6 +133,7 @@ package rpfs_ref;
     int     signal_low [COUNTERS];  // fewest signals applied by the last result
     int     waits [COUNTERS];       // waiting descriptors in started lists
     bit     broken [COUNTERS];      // already reported, judged no further
+    bit     saturated [COUNTERS];   // seen at 65535, where a signal can be absorbed
     longint signal_cycles [COUNTERS][$];
     longint grant_cycles [COUNTERS][$];
 
@@ -147,6 +148,7 @@ package rpfs_ref;
         signal_low[id] = 0;
         waits[id] = 0;
         broken[id] = 0;
+        saturated[id] = 0;
         signal_cycles[id].delete();
         grant_cycles[id].delete();
       end
@@ -223,6 +225,8 @@ package rpfs_ref;
         end
       endcase
 
+      if (result.result == 65535)
+        saturated[result.id] = 1;
       sum += delta;
       net = result.result - sum;
       signals = signals_before(result.id, cycle);
@@ -298,17 +302,20 @@ package rpfs_ref;
     endfunction
 
     // Called on a READ result taken once every signal has been applied and
-    // every waiting descriptor has run.
+    // every waiting descriptor has run. A counter seen at 65535 may have
+    // absorbed signals, so it may fall short of them but never exceed them.
     function string settle(int id);
       int signals;
       int granted;
+      bit exact;
       if (broken[id])
         return "";
       signals = signal_cycles[id].size();
       granted = grant_cycles[id].size();
       if (granted > waits[id])
         return $sformatf("counter %0d: %0d consumes for %0d waiting descriptors", id, granted, waits[id]);
-      if (signals < signal_low[id] || net_last[id] != signals - granted)
+      exact = net_last[id] == signals - granted || (saturated[id] && net_last[id] < signals - granted);
+      if (signals < signal_low[id] || !exact)
         return $sformatf("counter %0d: final value %0d, expected %0d from port changes, %0d signals and %0d consumes",
                          id, port_sum[id] + net_last[id], port_sum[id] + signals - granted, signals, granted);
       return "";
@@ -364,6 +371,7 @@ package rpfs_ref;
     int                epoch;
     longint            cursor [MAX_CHANNELS];
     line_t             descriptor_cursor;
+    line_t             descriptor_step;     // 128 moves each descriptor to the next bank
 
     function new();
       for (int c = 0; c < MAX_CHANNELS; c++) begin
@@ -373,6 +381,7 @@ package rpfs_ref;
       semaphores = new();
       epoch = 0;
       descriptor_cursor = 34'h0_8000_0000;
+      descriptor_step = 1;
       channels = MAX_CHANNELS;
       queue_depth = 8;
     endfunction
@@ -392,7 +401,7 @@ package rpfs_ref;
     function line_t take_descriptor_line(bit high);
       line_t line;
       line = descriptor_cursor;
-      descriptor_cursor++;
+      descriptor_cursor += descriptor_step;
       if (high)
         line = line ^ 34'h3_8000_0000;
       return line;

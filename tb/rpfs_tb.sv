@@ -177,8 +177,12 @@ module rpfs_tb;
   // Assertion reaches the logic through two flops and the stretch register,
   // and the ports through one more, so the ports are judged from the fifth
   // edge after rst_n falls until the stretch of 64 cycles after it rises.
+  // In test mode rst_n reaches the logic directly, so the window opens two
+  // edges after the fall and closes three edges before the rise.
   longint reset_fall_edge = 4;
   longint reset_rise_edge = NEVER;
+  int     reset_enter_edges = 4;
+  int     reset_leave_edges = CORE_STRETCH;
   longint apb_fall_edge = 5;
   bit     in_reset = 1'b0;
   bit     in_drain = 1'b1;
@@ -189,6 +193,9 @@ module rpfs_tb;
   int     latency_max = 60;
   int     request_ready_percent = 100;
   int     beat_gap_percent = 0;
+  int     beat_gap_min = 1;
+  int     beat_gap_max = 3;
+  bit     response_in_order = 1'b0;  // oldest due read first
   int     idle_percent = 0;
   int     credits = 0;
   int     router_hold = 4;
@@ -227,6 +234,14 @@ module rpfs_tb;
 
   function automatic int pick_due();
     int start;
+    int oldest;
+    if (response_in_order) begin
+      oldest = -1;
+      for (int tag = 0; tag < 256; tag++)
+        if (read_pending[tag] && read_due[tag] <= cycle && (oldest < 0 || read_due[tag] < read_due[oldest]))
+          oldest = tag;
+      return oldest;
+    end
     start = random_range(0, 255);
     for (int i = 0; i < 256; i++) begin
       int tag;
@@ -371,7 +386,7 @@ module rpfs_tb;
                 bank_release = read_bank[pick];
               response_state = 1;
               if (chance(beat_gap_percent))
-                response_gap = random_range(1, 3);
+                response_gap = random_range(beat_gap_min, beat_gap_max);
             end
           end
         end
@@ -543,8 +558,8 @@ module rpfs_tb;
   task automatic reset_window_step();
     longint quiet_start;
     longint quiet_end;
-    quiet_start = reset_fall_edge + 4;
-    quiet_end = reset_rise_edge + CORE_STRETCH;
+    quiet_start = reset_fall_edge + reset_enter_edges;
+    quiet_end = reset_rise_edge + reset_leave_edges;
     if (cycle == quiet_start)
       flush_for_reset();
     in_reset = cycle >= quiet_start && cycle < quiet_end;
@@ -720,6 +735,25 @@ module rpfs_tb;
     fail($sformatf("channel %0d: CH_STATUS.WAITING never set", channel));
   endtask
 
+  // A channel with hundreds of beats still to write cannot finish during the
+  // read, and a channel never started must stay idle.
+  task automatic expect_active();
+    logic [31:0] busy;
+    logic [31:0] known;
+    logic [31:0] data;
+    busy = '0;
+    known = '0;
+    for (int c = 0; c < channels; c++) begin
+      busy[c] = model.state[c].beats.size() > 256;
+      known[c] = busy[c] || !used[c];
+    end
+    apb_read(ACTIVE, data);
+    if ((data & known) != busy)
+      fail($sformatf("ACTIVE %h, expected %h in the bits %h", data, busy, known));
+    if (busy != '0)
+      apb_expect(STATUS, 32'h2, 32'h2);
+  endtask
+
   task automatic sem_push(input int port, input int op, input int id, input int value);
     sem_request_t request;
     request.op = op;
@@ -861,6 +895,7 @@ module rpfs_tb;
       end
       start_list(c, list);
     end
+    expect_active();
 
     background_stop = 1'b0;
     fork
@@ -907,6 +942,16 @@ module rpfs_tb;
         sem_push(i % 4, operations[i], 20, amounts[i]);
         sem_drain();
         cycles(3);
+
+        // a descriptor signal into the saturated counter, which the reserved op then reads
+        if (i == 5) begin
+          rpfs_descriptor list [$];
+          list.push_back(shape(1, 1, 1, 0, 4000));
+          list[0].signals(20);
+          start_list(1, list);
+          wait_idle(5000, "signal into a saturated counter");
+          cycles(20);
+        end
       end
     end
 
@@ -1098,6 +1143,52 @@ module rpfs_tb;
       end
       start_list(channel, list, i == 0);
     end
+
+    // a list longer than two rounds of the descriptor queue
+    begin
+      rpfs_descriptor list [$];
+      for (int d = 0; d < 2 * queue_depth + 3; d++) begin
+        int reads_per_row;
+        reads_per_row = random_range(1, 4);
+        list.push_back(shape(1, reads_per_row, random_range(1, 2), reads_per_row + random_range(0, 8), random_range(0, 4095)));
+      end
+      start_list(1, list);
+    end
+    wait_idle(60000, "reorder traffic");
+
+    // Responses in request order with second beats several cycles behind
+    // their first, so every channel waits at each slot pair for both beats
+    // while it goes round its slots twice. A slot taken before its beat shows.
+    latency_min = 16;
+    latency_max = 16;
+    response_in_order = 1'b1;
+    beat_gap_percent = 100;
+    beat_gap_min = 3;
+    beat_gap_max = 8;
+    idle_percent = 0;
+    for (int c = 0; c < channels; c++) begin
+      rpfs_descriptor list [$];
+      list.push_back(shape(c, 4, 6, 4 + random_range(0, 60), random_range(0, 4095)));
+      start_list(c, list);
+    end
+    wait_idle(60000, "late second beats");
+    response_in_order = 1'b0;
+    beat_gap_min = 1;
+    beat_gap_max = 3;
+
+    // Round trips of one to three cycles with the response link full, so
+    // that first beats find their tracker words still in the issue queue.
+    latency_min = 1;
+    latency_max = 3;
+    beat_gap_percent = 0;
+    idle_percent = 0;
+    for (int i = 0; i < 12; i++) begin
+      rpfs_descriptor list [$];
+      int             channel;
+      channel = (2 * i + 1) % channels;
+      list.push_back(shape(channel, 32, 4, 32, random_range(0, 4095)));
+      start_list(channel, list);
+    end
     final_checks();
   endtask
 
@@ -1163,6 +1254,30 @@ module rpfs_tb;
     cycles(10);
     bank_check_limit = 3;
     wait_idle(60000, "lowered bank limit");
+    bank_check_limit = 1 << 20;
+
+    // Descriptors in every bank count against none, so a limit of one still
+    // lets the data reads of every bank through.
+    apb_write(BANK_LIMIT, 1);
+    bank_check_limit = 1;
+    latency_min = 20;
+    latency_max = 60;
+    model.descriptor_step = 128;
+    for (int i = 0; i < 16; i++) begin
+      rpfs_descriptor list [$];
+      line_t          base;
+      base = model.take_source(i, 4096);
+      for (int d = 0; d < 2; d++) begin
+        rpfs_descriptor descriptor;
+        int             target;
+        target = (2 * i + d - bank_of(base, bank_lsb_model)) & 15;
+        descriptor = new(base + line_t'(target * 128), 2, 2, 128, 3072 + i * 16 + d * 4);
+        list.push_back(descriptor);
+      end
+      start_list(i, list);
+    end
+    wait_idle(40000, "descriptors in every bank");
+    model.descriptor_step = 1;
     bank_check_limit = 1 << 20;
     apb_write(BANK_LIMIT, 32);
     final_checks();
@@ -1373,6 +1488,42 @@ module rpfs_tb;
         fail($sformatf("channel waiting on counter 12 granted %0d cycles after its start", model.state[waiter].grant_cycle - fork_cycle));
       wait_idle(10000, "alternating port");
     end
+
+    // Ports switching between two counters, with signals and consumes on
+    // both, so that any two sources can meet on a counter after both waited
+    begin
+      sem_push(2, OP_ADD, 10, 1000);
+      sem_push(3, OP_ADD, 11, 1000);
+      sem_drain();
+      background_stop = 1'b0;
+      fork_cycle = cycle;
+      fork
+        begin
+          while (!background_stop) begin
+            for (int port = 0; port < 4; port++)
+              if (sem_queue[port].size() < 2 && chance(70))
+                sem_push(port, random_range(0, 2), 10 + random_range(0, 1), random_range(1, 3));
+            @(posedge clk);
+          end
+        end
+      join_none
+      for (int i = 0; i < 12; i++) begin
+        rpfs_descriptor list [$];
+        for (int d = 0; d < 8; d++) begin
+          rpfs_descriptor descriptor;
+          descriptor = shape(i, 1, 1, 0, 3300 + i * 8 + d);
+          descriptor.waits(10 + i % 2);
+          descriptor.signals(10 + d % 2);
+          list.push_back(descriptor);
+        end
+        start_list(i, list);
+      end
+      wait_idle(20000, "every source on counters 10 and 11");
+      while (cycle < fork_cycle + 6000)
+        @(posedge clk);
+      background_stop = 1'b1;
+      sem_drain();
+    end
     final_checks();
   endtask
 
@@ -1563,6 +1714,43 @@ module rpfs_tb;
       int             channel;
       channel = (i * channels / 8 + 1) % channels;
       list.push_back(shape(channel, 16, 4, 16, 2048 + i * 64));
+      start_list(channel, list);
+    end
+
+    // reset in test mode in mid-traffic
+    begin
+      longint start_beats;
+      longint rise;
+      start_beats = beats_accepted;
+      while (beats_accepted < start_beats + 300 || pending_reads < 10)
+        @(posedge clk);
+      #0.2;
+      test_mode = 1'b1;
+      reset_enter_edges = 2;
+      reset_leave_edges = -3;
+      core_reset_pulse(12);
+      rise = reset_rise_edge;
+      for (int wait_cycles = 0; wait_cycles < 20 && sem_req_ready != 4'hf; wait_cycles++)
+        @(posedge clk);
+      if (sem_req_ready != 4'hf || cycle - rise > 3)
+        fail($sformatf("test mode: sem_req_ready %b %0d cycles after rst_n rose, expected high within 3", sem_req_ready, cycle - rise));
+
+      // The stretch counter behind the bypass is still running, so test mode
+      // must stay high until it has run out or the reset comes back.
+      cycles(100);
+      #0.2;
+      test_mode = 1'b0;
+      apb_expect(STATUS, 32'h1);
+      apb_expect(ACTIVE, 0);
+      wait_drain_end();
+    end
+
+    // traffic after the test-mode reset
+    for (int i = 0; i < 4; i++) begin
+      rpfs_descriptor list [$];
+      int             channel;
+      channel = (i * channels / 4 + 2) % channels;
+      list.push_back(shape(channel, 16, 2, 16, 3072 + i * 64));
       start_list(channel, list);
     end
     final_checks();
