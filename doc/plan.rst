@@ -382,6 +382,15 @@ sideband and pipeline registers. The locked ceiling of 100,000 cells is twice th
 not the target.
 
 
+RTL freeze
+==========
+
+The RTL is frozen as it stands at commit fac7d7b (one write-data register
+per pair channel in the reorder buffer), from which every layout run since
+run 06 is built. A later RTL change needs a reason from a report, a review
+finding or a failing test, and its run record gives that reason.
+
+
 Clocks, resets and test
 =======================
 
@@ -422,10 +431,19 @@ Scan
 ----
 
 Full scan uses 16 chains. Chains 0 to 14 hold the ``clk`` flops and chain 15
-the ``pclk`` flops, so no chain crosses clock domains. The chains are
-stitched in the layout, shift at 100 MHz with ``scan_en`` high and run with
-``test_mode`` high, which makes the resets follow their pins. No chain ends on
-the first stage of a synchronizer (``meta_q`` or ``release_q``).
+the ``pclk`` flops, so no chain crosses clock domains. The chains shift at
+100 MHz with ``scan_en`` high and run with ``test_mode`` high, which makes
+the resets follow their pins.
+
+The chains are stitched in the placed layout, before the clock tree. The
+``clk`` flops are split by height into 15 bands of equal count. A chain
+starts at its ``scan_in`` buffer on the west edge, runs east through the
+upper half of its band and comes back west through the lower half, so both
+of its ports stay on the west edge and each link joins neighbouring flops.
+ASAP7's scan flop has only an inverted output, so the data inverts at every
+stage. No chain ends on the first stage of a synchronizer (``meta_q``) or on
+a reset synchronizer's flops, and the four release flops (``release_q``),
+which have an asynchronous clear, are on no chain.
 
 
 Floorplan
@@ -444,8 +462,18 @@ With about 9,500 um2 of standard cells after scan replacement (50,000
 instances at about 0.19 um2), A_core is about 24,056 / 0.52 = 46,260 um2. At
 4.5:1 the height is sqrt(A_core / 4.5) = 101.4 um and the width 456.3 um.
 Rounded to whole rows of 0.270 um this is, for example, 376 rows (101.52 um)
-by 456.84 um (8,460 sites). The exact figure is fixed at RTL freeze from the
-synthesized netlist.
+by 456.84 um (8,460 sites).
+
+The outline is fixed at RTL freeze from the synthesized netlist, which holds
+96,601 standard cells of 13,968.8 um2 after scan replacement. With the
+macros' 14,555.5 um2 the core must hold 28,524.3 um2 at 52%, which is
+54,854 um2. The die is 4.5 times as wide as tall and exceeds the core by
+1.08 um on every side, so its height h solves
+(4.5 h - 2.16) (h - 2.16) = 54,854 um2, which gives h = 111.73 um and a width
+of 502.79 um. Rounded to whole rows and sites, the core is
+500.63 x 109.62 um (406 rows, 54,879 um2, 52.0%) and the die
+502.79 x 111.78 um (56,202 um2, 4.498:1). The flow's outline step computes
+these figures from the netlist at every run.
 
 Placement padding is not part of the utilization. Each padded cell costs
 2 x 0.054 x 0.270 = 0.029 um2 more, or 292 um2 (0.6% of the core) per 10,000
@@ -509,7 +537,10 @@ The semaphore file sits at the north side below the semaphore pins, and the
 tracker SRAM at the south side beside the response tag pins. The two
 descriptor SRAMs stand between the fetcher and the address generators. Each
 256x64 SRAM (16.72 x 42 um) is oriented so that its pin edge faces the logic
-that uses it.
+that uses it. The tracker SRAM stands upright and mirrored, 20 um in from
+the west edge, with its pins facing east. Its pins are on M4, which runs
+east to west, so a macro turned by 90 degrees would leave them across their
+layer's direction with no access point for the router.
 
 Channels beside a macro that are narrower than 14 um get no tap cells and are
 blocked for placement.
@@ -550,25 +581,35 @@ the integration notes, section Pins.
 Clock tree
 ==========
 
-- The ``clk`` pin sits at mid-height on the west edge. The trunk runs east
-  along the strip on M6 at mid-height, over the ROB row, and branches on M7
-  run north and south into the bands and the pair channels. Leaf nets use the
+- The ``clk`` pin sits at mid-height on the west edge. The tree builder
+  lays an H-tree over the strip, and its nets above the leaf level are
+  routed on M6 and M7 only, so the trunk runs along the strip on M6 and the
+  branches reach the north and south bands on M7. The builder gives the
+  upper levels a non-default rule of double spacing. Leaf nets use the
   signal layers.
-- Every fourth M6 and M7 track is reserved, which leaves three free tracks
-  between two reserved ones. The trunk and branches use the middle one and
-  keep the two beside it empty, which gives them double spacing without
-  touching a reserved track.
-- The eleven SRAM clock pins are joined to the register tree after CTS
-  rather than given a tree of their own.
+- Every fourth M6 and M7 track is reserved by an obstruction, so the tree
+  cannot touch one.
+- A clock gate that drives more than 64 flops is cloned before the tree is
+  built, once per group of at most 64 flops in x order, and each clone sits
+  at its group's centre. One gate for a 256-bit register along the strip
+  would need a deep subtree of its own, so the builder would clock the gate
+  about 300 ps ahead of the registers that compute its enable, and the
+  enable would lose that time.
+- The eleven SRAM clock pins are taken off the clock net before the tree is
+  built and joined to the register tree after it, rather than given a tree
+  of their own.
 - The SRAM inputs need 50 ps of hold, plus 8 ps of uncertainty. A register's
   clock-to-output at the fast corner is about 28 ps at light load, so each of
   the 2,334 SRAM inputs (8 x 264 + 3 x 74) would need three to five hold
-  buffers. We instead join each SRAM clock pin at a point of the tree where it
-  arrives about 40 ps before the registers around it at the fast corner. That
-  gives 28 + 40 - 58 = 10 ps of hold margin and gives the read paths the same
-  40 ps. The short register-to-SRAM paths pay for it in setup, and they can
-  afford the larger offset at the slow corner too. Hold buffers cover what
-  remains.
+  buffers. Each SRAM clock pin is instead joined to the net that feeds its
+  nearest ungated leaf buffer, one buffer stage ahead of the registers
+  around it. The short register-to-SRAM paths pay for it in setup, and the
+  read paths gain the same time. Hold buffers cover what remains.
+- After the tree the constraints are read again, so that the port budgets
+  count from the registers' mean clock arrival, and timing is repaired at
+  the slow and the fast corner with 10 ps of hold margin. Scan enable and
+  test mode are left free during repair, so that the shift paths' hold is
+  repaired too.
 - The ``pclk`` tree is small and stays in the west quarter. It follows the
   same layer rule.
 

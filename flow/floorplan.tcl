@@ -72,21 +72,14 @@ place_fixed $queue_high [expr { $row_left - $queue_width }] $queue_bottom R0
 place_fixed $queue_low [expr { $row_left - 2 * $queue_width - $channel }] $queue_bottom MY
 
 # TRACKER SRAM
-# R90 turns the pins south, across a channel of MIN_CHANNEL um for the
-# request and response logic beside the NoC pins. place_macro cannot snap a
-# turned macro, so x is chosen here to put the pins on M5 tracks.
+# Upright and mirrored, so that its pins face east into the west quarter's
+# logic, MIN_CHANNEL um above the south edge and ROB_CHANNEL um in from the
+# west edge, which leaves room for the pins' logic there. Turned by 90
+# degrees, its M4 pins stood across their layer's direction and the router
+# found no access point on them.
 set row_height [expr { double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu }]
 set tracker_bottom [expr { $core_bottom + ceil($::env(MIN_CHANNEL) / $row_height) * $row_height }]
-set tracker_height [lindex [macro_size $tracker] 1]
-set mterm [lindex [[[$block findInst $tracker] getMaster] getMTerms] 0]
-set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
-set pin_offset [expr { $tracker_height - ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]
-set m5_tracks [$block findTrackGrid [[[ord::get_db] getTech] findLayer M5]]
-set m5_origin [expr { double([lindex [$m5_tracks getGridX] 0]) / $dbu }]
-set m5_pitch [expr { double([lindex [$m5_tracks getGridX] 1] - [lindex [$m5_tracks getGridX] 0]) / $dbu }]
-set pin_x [expr { $core_left + $pin_offset }]
-set pin_x [expr { $m5_origin + ceil(($pin_x - $m5_origin) / $m5_pitch - 1e-6) * $m5_pitch }]
-place_fixed $tracker [expr { $pin_x - $pin_offset }] $tracker_bottom R90
+place_fixed $tracker [expr { $core_left + $channel }] $tracker_bottom MY
 
 # NARROW CHANNELS
 # A strip narrower than MIN_CHANNEL um between a macro and its neighbour or

@@ -296,14 +296,14 @@ if { $queue_low == "" || $queue_high == "" || $tracker == "" } {
   if { [[$queue_high getBBox] xMax] > $row_left } {
     fail "descriptor SRAMs are not west of the reorder buffer row"
   }
-  if { [pin_edge $tracker] != "south" } {
-    fail "tracker SRAM pins face [pin_edge $tracker], not the south channel"
+  if { [pin_edge $tracker] != "east" } {
+    fail "tracker SRAM pins face [pin_edge $tracker], not east into the west quarter"
   }
   set below [um [expr { [[$tracker getBBox] yMin] - [$core yMin] }]]
   if { $below < $min_channel || [[$tracker getBBox] xMax] > $row_left } {
     fail [format "tracker SRAM not at the south side of the west quarter (%.2f um above the core edge)" $below]
   }
-  pass "descriptor pair faces a shared channel, tracker SRAM faces south"
+  pass "descriptor pair faces a shared channel, tracker SRAM faces east"
 }
 
 # KEEP-OUTS
