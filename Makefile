@@ -33,10 +33,12 @@ channel-count:
 	scripts/channel_count_check
 
 # LAYOUT CHECKS BEFORE ROUTING
-# The CI and floorplan checks must each fail on their bad inputs
+# The CI, floorplan and scan shift checks must each fail on their bad inputs.
+# The scan shift check runs here on a small netlist of its own.
 check-faults: flow-place
 	sh tests/ci_check_bad_input.sh
 	sh tests/check_floorplan_bad_input.sh
+	tests/scan_shift_bad_input.sh tests/cases/scan_small_netlist.v
 
 # OWN CHECKS ON THE FINAL DATABASE
 # What the sign-off command does not measure: scan shift through every chain,

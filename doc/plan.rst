@@ -582,11 +582,16 @@ Clock tree
 ==========
 
 - The ``clk`` pin sits at mid-height on the west edge. The tree builder
-  lays an H-tree over the strip, and its nets above the leaf level are
-  routed on M6 and M7 only, so the trunk runs along the strip on M6 and the
-  branches reach the north and south bands on M7. The builder gives the
-  upper levels a non-default rule of double spacing. Leaf nets use the
-  signal layers.
+  lays an H-tree over the strip, and gives its upper levels a non-default
+  rule of double spacing.
+- The rule wants the nets above the leaf level on M6 and M7 only. The global
+  router applies its clock layer range to every clock net above the leaf
+  level, which here is 850 nets once the gates' subtrees are counted. With
+  M6 and M7 alone it left overflows of about 180 tracks at a gcell edge
+  beside the ROB row, so in this pass every clock net routes on M2 to M7 and
+  the rule is not met. Meeting it needs a trunk of our own: a few placed
+  buffers along the strip whose nets alone take M6 and M7, with the tree
+  builder run below them.
 - Every fourth M6 and M7 track is reserved by an obstruction, so the tree
   cannot touch one.
 - A clock gate that drives more than 64 flops is cloned before the tree is
@@ -648,8 +653,8 @@ it, so the stock DRC and LVS decks apply.
    * - Rule
      - How we meet it
    * - Clock trunks above the leaf level only on M6 and M7
-     - Clock nets above the leaf level are routed with M6 and M7 as their only
-       layers. Leaf nets use the signal layers.
+     - Not met in this pass (see Clock tree). The rule report judges it on the
+       final database.
    * - One site of padding on each side of scan flops, clock gates and cells
        with five or more signal pins
      - Padding is set on those masters before global placement and kept at

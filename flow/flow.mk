@@ -10,6 +10,8 @@ FLOW_RESULTS := $(FLOW_BUILD)/results/asap7/rosefinch_pfs/$(FLOW_VARIANT)
 FLOW_REPORTS := $(FLOW_BUILD)/reports/asap7/rosefinch_pfs/$(FLOW_VARIANT)
 FLOW_STAMPS := $(FLOW_BUILD)/stamps/$(FLOW_VARIANT)
 NUM_CORES ?= 8
+# Detailed routing is most of the run, so it takes the machine's other cores
+ROUTE_CORES ?= 12
 
 # The platform overwrites DONT_USE_CELLS in the design configuration, so it
 # goes on make's command line.
@@ -61,7 +63,7 @@ define update_hash
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(notdir $@) changed"; fi
 endef
 
-.PHONY: flow-netlist flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-final flow-report flow-image flow-check \
+.PHONY: flow-netlist flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-final flow-report flow-image flow-route-image flow-check \
   flow-ci FORCE
 
 flow-netlist: $(FLOW_STAMPS)/netlist.done
@@ -124,7 +126,7 @@ $(FLOW_STAMPS)/route.hash: $(FLOW_STAMPS)/grt.done FORCE
 	$(call update_hash,$(FLOW_ROUTE_INPUTS))
 
 $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.hash
-	$(FLOW_LAYOUT_ORFS) do-5_2_route do-5_3_fillcell \
+	$(FLOW_LAYOUT_ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell \
 	  do-5_route do-5_route.sdc
 	touch $@
 
@@ -156,6 +158,10 @@ flow-report:
 
 flow-image:
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/place_image.tcl RUN_LOG_NAME_STEM=place_image \
+	  OR_ARGS=-gui QT_QPA_PLATFORM=offscreen
+
+flow-route-image:
+	$(FLOW_LAYOUT_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/route_image.tcl RUN_LOG_NAME_STEM=route_image \
 	  OR_ARGS=-gui QT_QPA_PLATFORM=offscreen
 
 # Fails on an unconstrained endpoint, a constraint that matches nothing, an
