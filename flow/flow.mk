@@ -138,6 +138,18 @@ $(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.hash
 	  do-6_final.sdc do-6_report do-gds
 	touch $@
 
+# ECO ON THE ROUTED DATABASE
+# Repairs setup and hold on the extracted parasitics, routes again only the
+# nets whose pins changed, and writes the result as its own variant.
+FLOW_ECO_RESULTS := $(FLOW_BUILD)/results/asap7/rosefinch_pfs/eco
+.PHONY: flow-eco
+flow-eco: $(FLOW_STAMPS)/final.done
+	mkdir -p $(FLOW_ECO_RESULTS)
+	cp $(addprefix $(FLOW_RESULTS)/6_final.,odb sdc spef) $(FLOW_ECO_RESULTS)/
+	$(FLOW_LAYOUT_ORFS) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_CORES) run \
+	  RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	$(FLOW_LAYOUT_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
 # HAND-OFF VIEWS
 FLOW_VIEWS := $(FLOW_ROOT)/build/views
 .PHONY: flow-views

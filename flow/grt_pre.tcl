@@ -10,5 +10,8 @@ set_routing_layers -signal M2-M7 -clock M2-M7
 set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6-M7 0.10
 
-# Setup repair stops at the worst tenth of the endpoints, to bound its time
-set ::env(TNS_END_PERCENT) 10
+# NO REPAIR AT THIS STAGE
+# With global-route parasitics, hold repair after the setup pass stalled at
+# -12 ps on one scan input for over 600 iterations, so this stage keeps the
+# tree stage's repair, and the routed database is repaired by the ECO stage.
+set ::env(SKIP_INCREMENTAL_REPAIR) 1

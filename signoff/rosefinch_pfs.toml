@@ -2,10 +2,14 @@ include = "signoff/rosefinch_pfs.limits.toml"
 design = "design.json"
 patience = 4
 
+# The layout to judge: base, or eco after the routed-database repair
+[vars]
+variant = "base"
+
 [files]
 synth = "build/flow/results/asap7/rosefinch_pfs/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/rosefinch_pfs/base/6_final.odb"
-gds = "build/flow/results/asap7/rosefinch_pfs/base/6_final.gds"
+odb = "build/flow/results/asap7/rosefinch_pfs/$variant/6_final.odb"
+gds = "build/flow/results/asap7/rosefinch_pfs/$variant/6_final.gds"
 
 [[macro]]
 name = "fakeram7_64x256"
