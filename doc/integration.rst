@@ -151,8 +151,11 @@ Scan
    * - Clock gates
      - Open during shift, because ``scan_en`` is their test enable
 
-The chains are stitched in the layout, and their order and lengths come with
-the netlist.
+The chains are stitched in the layout. Chains 0 to 14 hold 1,195 or 1,196
+flops each and chain 15 holds 90. Every scan flop has only an inverted
+output, so a chain of odd length inverts the shifted data. The flow writes
+each chain's length and its first and last flop to ``scan_chains.rpt`` in
+its reports, and the order comes with the final netlist.
 
 
 Pins

@@ -11,3 +11,6 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 05_placement_fixed_rtl,place,-0.0038,-0.0062,-0.018,146,,14007
 06_pair_write_registers,synth,,,,,,13969
 06_pair_write_registers,place,-0.0076,-0.0518,-0.018,25,,14357
+07_clock_tree,place,0.000,0.000,,,,
+07_clock_tree,cts,0.000,0.000,0.0099,,,15897
+07_clock_tree,global_route,-0.0874,-35.963,-0.0298,0,,
