@@ -11,7 +11,7 @@ FLOW_REPORTS := $(FLOW_BUILD)/reports/asap7/rosefinch_pfs/$(FLOW_VARIANT)
 FLOW_STAMPS := $(FLOW_BUILD)/stamps/$(FLOW_VARIANT)
 NUM_CORES ?= 8
 # Detailed routing is most of the run, so it takes the machine's other cores
-ROUTE_CORES ?= 12
+ROUTE_CORES ?= 14
 
 # The platform overwrites DONT_USE_CELLS in the design configuration, so it
 # goes on make's command line.

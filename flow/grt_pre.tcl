@@ -1,17 +1,28 @@
 source [file join [file dirname [info script]] rules.tcl]
 
 # ROUTING LAYERS
-# Clock nets route on the signal layers. The router gives its clock range to
-# every clock net above the leaf level, 850 here with the gates' subtrees,
-# and with M6 and M7 alone it left overflows of about 180 tracks at a gcell
-# edge. A quarter of the M6 and M7 tracks is reserved by obstructions, so
-# those layers keep a smaller adjustment.
-set_routing_layers -signal M2-M7 -clock M2-M7
-set_global_routing_layer_adjustment M2-M5 0.25
-set_global_routing_layer_adjustment M6-M7 0.10
+# The router gives its clock range to every clock net above the leaf level,
+# 850 here with the gates' subtrees, and with M6 and M7 alone it left
+# overflows of about 180 tracks at a gcell edge, so clock nets take M4 to M7.
+# With 0.25 on every layer, detailed routing met 46,667 violations after its
+# first pass, most of them on M2 around pins, while M7 carried 0.4% of the
+# wire. The lower layers now keep more of their tracks back, which moves a
+# quarter of the M2 demand up. A quarter of the M6 and M7 tracks is reserved
+# by obstructions, so those layers keep a small adjustment.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.4
+set_global_routing_layer_adjustment M4-M5 0.3
+set_global_routing_layer_adjustment M6-M7 0.1
 
-# NO REPAIR AT THIS STAGE
-# With global-route parasitics, hold repair after the setup pass stalled at
-# -12 ps on one scan input for over 600 iterations, so this stage keeps the
-# tree stage's repair, and the routed database is repaired by the ECO stage.
-set ::env(SKIP_INCREMENTAL_REPAIR) 1
+# REPAIR BOUNDS
+# Setup repair covers the worst tenth of the endpoints. Hold repair on
+# global-route parasitics once stalled at -12 ps on one scan input for over
+# 600 iterations, so every repair pass is bounded.
+set ::env(TNS_END_PERCENT) 10
+if { [info commands flow_repair_timing_helper] == "" } {
+  rename repair_timing_helper flow_repair_timing_helper
+  proc repair_timing_helper { args } {
+    flow_repair_timing_helper {*}$args -max_iterations 2000
+  }
+}

@@ -10,57 +10,76 @@ OpenROAD-flow-scripts.
 
 ![placed layout](runs/placed.png)
 
-The design is **not signed off**: it has been placed, not yet routed (see Status).
+The design is **not signed off**: it is placed with its clock tree and globally routed, and
+detailed routing has not converged yet (see Status).
 
 ## Targets and results
 
-The figures come from commit fac7d7b (the RTL, flow and constraints are unchanged since): the
-bench through `signoff run --only lock,design,bench`, and the layout from run 06 of the run
-records (Write-data registers in the pair channels), made by `make ci` in a clean clone. Layout figures are at placement, with ideal clocks and the SRAMs' typical-only views
-(estimates until the routed sign-off run).
+The figures come from commit COMMIT_ID, whose RTL is the frozen RTL of commit fac7d7b: the
+bench through `signoff run --only lock,design,bench`, the clock tree from run 07 of the run
+records (Clock tree and scan chains) and the routed layout from run 08 (Routing, GDS and the
+whole sign-off run), where the sign-off figures are also in `runs/signoff.csv`.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 850 MHz (1.176 ns) | placed WNS -7.6 ps, TNS -51.8 ps | run 06 |
-| hold at FF | met | -18.2 ps at SRAM inputs, before the clock tree | run 06 |
+| core clock at SS, 0.63 V, 100 C | 850 MHz (1.176 ns) | met after the clock tree on placement parasitics; WNS -87.4 ps, TNS -35.96 ns on global-route parasitics before repair; not yet routed | runs 07, 08 |
+| hold at FF | met | +9.9 ps after the clock tree (10 ps margin); -29.8 ps on global-route parasitics before repair | runs 07, 08 |
 | local-memory rate, all channels active | at least 990 beats per 1000 cycles | 1000 | bench `workload` |
 | semaphore increment to dependent read | at most 10 cycles | 9 | bench `sem_latency` |
 | issue arbiter | different channels back to back | fails, see Status | bench `arbiter` |
-| outline | 4.5:1 at 52% | die 502.79 x 111.78 um (4.498:1), core 500.63 x 109.62 um, 52.0% | run 06 |
-| size | about 50,000 cells | 96,612 at 24 channels (102,491 at 32 at the first synthesis) | runs 01, 06 |
-| SLVT share | at most 28% | 7.4% | run 06 |
-| layers | signals M1 to M7, power M8 and M9 | held at placement | floorplan check, run 06 |
-| pins | NoC south, local memory and semaphores north, APB, clocks and scan west | held | floorplan check, run 06 |
-| placement padding, reserved M6 and M7 tracks | rules applied | held at placement | floorplan check, run 06 |
+| outline | 4.5:1 at 52% | die 502.79 x 111.78 um (4.498:1), core 500.63 x 109.62 um, 52.0% | run 07, the plan's Outline |
+| size | about 50,000 cells | 96,612 at synthesis (24 channels), 112,729 after the clock tree | runs 01, 07 |
+| SLVT share | at most 28% | 7.1% after the clock tree | run 07 |
+| clock tree | trunk on M6 and M7, skew and insertion recorded | H-tree from the tree builder; `clk` insertion 639 ps (WC) and 430 ps (BC) on average, spread 208 and 169 ps over all registers; trunk rule not met | run 07 |
+| scan | 16 chains, one on `pclk`, shift checked | 15 chains of 1,195 or 1,196 `clk` flops and one of 90 `pclk` flops, stitched after the tree; the shift simulation passes on the tree-stage netlist | run 07 |
+| layers | signals M1 to M7, power M8 and M9 | held | floorplan check, rule report on the tree-stage database |
+| pins | NoC south, local memory and semaphores north, APB, clocks and scan west | held | floorplan check |
+| placement padding, reserved M6 and M7 tracks | rules applied | 0 violations after the clock tree | rule report, run 07 |
+| detailed routing, GDS | clean | not converged (46,667 violations after the first pass) | run 08 |
 | static IR drop | at most 2% per rail | not run | |
-| clock trunks on M6 and M7 only | rule applied | no clock tree yet | |
 
 ## Status
+
+RTL freeze is declared (the plan, section RTL freeze): the RTL stands as at commit fac7d7b,
+and a later change needs a reason from a report, a review finding or a failing test. The
+outline follows from the frozen netlist (the plan, section Outline).
 
 Closed:
 
 - The specification (the interface specification and the plan), integration notes and review
-  table.
+  table. Both Murphi models pass (`make model`).
 - Every unit at full size. `NUM_CHANNELS` is 24, nearest the planned size (run 01).
-- Ten of the eleven bench runs pass. Both Murphi models pass (`make model`).
-- The four-state reset simulation passes, and fails on its bad input.
+- Ten of the eleven bench runs pass. Over those ten, coverage is 99.8% of lines and of
+  branches, and 28 of 30 plus 16 of 20 mutants are caught (measured by `signoff` with the
+  arbiter run left out, so these are not sign-off figures).
+- The four-state reset simulation passes and fails on its bad input.
 - Constraints by mode pass the early sign-off checks (sdc, constrained, exceptions, taps).
-- The floorplan, grid and rules hold at placement. Placed setup is within 8 ps of the
-  1.176 ns period at the slow corner.
+- Scan chains stitched by location after the clock tree, and a shift simulation of every
+  chain (`scripts/scan_shift.sh`) that fails on a broken chain and on a gate without its test
+  enable.
+- The clock tree with cloned clock gates and SRAM clock buffers; setup met and hold at +9.9 ps
+  after repair at the tree stage (run 07).
+- The layout report (utilization, skew, insertion delay, SLVT share) and the
+  manufacturability rule report, each failing on its bad inputs.
+- `make signoff`, `make views` and a scripted ECO stage (`make flow-eco`) exist.
 
 Open:
 
-- The bench run `arbiter` fails (listed in `signoff/pending`). With one-read descriptors each
-  data read brings four beats over the response link, so requests average one every second
-  cycle. The run's threshold of half back-to-back reads can then be met only by bursts,
-  which the tracker's evenly spaced issue writes do not give. A run that observes back-to-back grants where the link has room is still to be
-  written.
-- The design is about twice the planned 50,000 cells. Flip-flops dominate: the reorder
-  buffer's sideband and pipeline registers, and an inverter on every scan flop's output.
-- Global routing at placement leaves 25 overflow on M6 at the mouths of the pair channels
-  (146 before the write-data registers moved into the pair channels).
-- Not started yet: scan stitching, the clock tree, routing, GDS, the whole sign-off run,
-  coverage and mutants. RTL freeze has not been declared.
+- The bench run `arbiter` fails (listed in `signoff/pending`). While responses stream, every
+  first beat takes the single-port tracker SRAM for its lookup, so reads issue one every
+  second cycle, as the plan's SRAM-port table budgets; the run asks for half of them back to
+  back. Because a run fails, the sign-off checks coverage, mutants and gatesim cannot run, and
+  coverage is not in CI.
+- Detailed routing has not converged (run 08). The global-route layer adjustments that move a
+  quarter of the M2 demand up are in the flow, and detailed routing, fill, the GDS, the ECO
+  stage, the whole sign-off run, the power and IR figures and `make views` have not run.
+- Clock nets above the leaf level route on M4 to M7, not on M6 and M7 alone as the rule asks
+  (the plan, section Clock tree).
+- The design is about twice the planned 50,000 cells, and the clock tree adds 4,765 hold
+  buffers, mostly on scan links between branches.
+- The SRAMs are not all clocked early: against the registers' mean at the fast corner the ROB
+  banks range from 71 ps early to 51 ps late.
+- CI (`make ci`) took 49 minutes from a clean clone on 8 threads, against an aim of 20.
 
 ## Layout of the repository
 
@@ -69,18 +88,18 @@ Open:
 | `rtl/` | SystemVerilog RTL, one module per file; `rtl/models/` holds the SRAM simulation models |
 | `tb/` | self-checking testbench and its transaction-level reference model |
 | `model/` | Murphi models of the message protocol and of the semaphore pipeline (`make model`) |
-| `flow/` | ORFS configuration, floorplan, power grid, rules and repair hooks; `flow/constraints/` the SDC by mode |
+| `flow/` | ORFS configuration (`config.mk` to placement, `layout.mk` from the clock tree on), floorplan, grid, rules, scan and clock hooks; `flow/constraints/` the SDC by mode |
 | `scripts/`, `tests/` | the project's own checks and their bad-input tests; `tests/cases/` their inputs |
 | `signoff/` | sign-off configuration, the specification's locked limits and the pending list |
 | `doc/` | the plan, the interface specification, integration notes and the review table |
-| `runs/` | run table, run records and the layout picture |
+| `runs/` | run table, run records, sign-off figures and the layout pictures |
 
 ## Tools
 
 The build needs the installed OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with
-`read_slang`, Verilator, Icarus Verilog, KLayout, `jq`, and the `signoff` command, which is the
-project's sign-off: only its `SIGNOFF PASS` counts as signed off. `make model` also needs
-Debian's `rumur`.
+`read_slang`, Verilator, Icarus Verilog, KLayout, Python 3, `jq`, and the `signoff` command,
+which is the project's sign-off: only its `SIGNOFF PASS` counts as signed off. `make model`
+also needs Debian's `rumur`.
 
 ## Use
 
@@ -90,7 +109,15 @@ The test command, which CI runs from a clean checkout:
 
 It runs the testbench through `signoff run --only lock,design,bench`, the four-state reset
 simulation and its bad-input case, the flow through placement with its constraint and supply
-checks, `signoff run --early` on the placed database, and the floorplan and scan target check.
+checks, `signoff run --early` on the placed database, the floorplan and scan target check, and
+the bad-input cases of the CI, floorplan and scan shift checks.
 
-Other targets: `make model` (Murphi models), `make channel-count` (synthesis and a short run at
-24 and 32 channels), `make flow-place`, `make signoff` (a whole sign-off run).
+Other targets:
+
+| target | what it does |
+|---|---|
+| `make signoff` | builds the layout to GDS, runs `signoff run` with `--record` (writes `runs/signoff.csv`), then the own checks and their bad inputs |
+| `make own-checks` | four-state reset simulation, scan shift through every chain of the final netlist, layout report (utilization, skew, insertion delay, SLVT share) and manufacturability rule report |
+| `make views` | hand-off views in `build/views/`: GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF and SDC |
+| `make flow-place`, `flow-cts`, `flow-grt`, `flow-route`, `flow-final` | the flow up to each stage; a stage reruns only when the content of its inputs changes |
+| `make model`, `make channel-count`, `make coverage`, `make mutants` | Murphi models, the channel-count script, and two sign-off checks alone |
