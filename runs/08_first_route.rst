@@ -58,13 +58,20 @@ quarter of the M2 demand up:
    * - Overflow
      - 0
      - 0
-   * - Setup WNS / TNS on global-route parasitics, no repair
+   * - Setup WNS / TNS on global-route parasitics, before repair
      - -87.4 ps / -35.96 ns
-     -
-   * - Worst hold at BC, no repair
-     - -29.8 ps
-     -
+     - -47.2 ps / -9.98 ns
+   * - Setup after repair (worst tenth of the endpoints)
+     - not repaired
+     - +0.1 ps, TNS 0
+   * - Hold violators before hold repair (10 ps margin)
+     - worst -29.8 ps, not repaired
+     - 659
 
-These adjustments and a bound of 2,000 iterations on each repair pass are in
-the flow for the next global route. Not run: detailed routing to the end,
-fill, the GDS, the ECO stage and the whole sign-off run.
+The clock nets on M4 to M7 also shorten the clock wires' delay, which is
+most of the setup gain before repair. These adjustments, with a bound of
+2,000 iterations on each repair pass, are the flow's global-route stage now
+(``make flow-grt``). Hold repair there stalled again at -6.5 ps against the
+10 ps margin on one scan input (``u_rob.g_write_pair[0].data_q[22]`` SI) and
+runs to its bound. Not run: detailed routing to the end, fill, the GDS, the
+ECO stage and the whole sign-off run.

@@ -22,8 +22,8 @@ whole sign-off run), where the sign-off figures are also in `runs/signoff.csv`.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 850 MHz (1.176 ns) | met after the clock tree on placement parasitics; WNS -87.4 ps, TNS -35.96 ns on global-route parasitics before repair; not yet routed | runs 07, 08 |
-| hold at FF | met | +9.9 ps after the clock tree (10 ps margin); -29.8 ps on global-route parasitics before repair | runs 07, 08 |
+| core clock at SS, 0.63 V, 100 C | 850 MHz (1.176 ns) | met after repair at the clock tree (placement parasitics) and at global routing (+0.1 ps, global-route parasitics); not yet routed in detail | runs 07, 08 |
+| hold at FF | met | +9.9 ps after the clock tree (10 ps margin); at global routing 659 endpoints under the 10 ps margin before repair, which stalls at -6.5 ps against it on one scan input | runs 07, 08 |
 | local-memory rate, all channels active | at least 990 beats per 1000 cycles | 1000 | bench `workload` |
 | semaphore increment to dependent read | at most 10 cycles | 9 | bench `sem_latency` |
 | issue arbiter | different channels back to back | fails, see Status | bench `arbiter` |
@@ -70,9 +70,10 @@ Open:
   second cycle, as the plan's SRAM-port table budgets; the run asks for half of them back to
   back. Because a run fails, the sign-off checks coverage, mutants and gatesim cannot run, and
   coverage is not in CI.
-- Detailed routing has not converged (run 08). The global-route layer adjustments that move a
-  quarter of the M2 demand up are in the flow, and detailed routing, fill, the GDS, the ECO
-  stage, the whole sign-off run, the power and IR figures and `make views` have not run.
+- Detailed routing has not converged (run 08): its first pass left 46,667 violations, two
+  thirds on M2. The global route now moves a quarter of the M2 demand up and meets setup after
+  repair, but detailed routing, fill, the GDS, the ECO stage, the whole sign-off run, the power
+  and IR figures and `make views` have not run on it.
 - Clock nets above the leaf level route on M4 to M7, not on M6 and M7 alone as the rule asks
   (the plan, section Clock tree).
 - The design is about twice the planned 50,000 cells, and the clock tree adds 4,765 hold
