@@ -15,10 +15,9 @@ detailed routing has not converged yet (see Status).
 
 ## Targets and results
 
-The figures come from commit COMMIT_ID, whose RTL is the frozen RTL of commit fac7d7b: the
+The figures come from the flow at commit e2339fb, whose RTL is the frozen RTL of commit fac7d7b: the
 bench through `signoff run --only lock,design,bench`, the clock tree from run 07 of the run
-records (Clock tree and scan chains) and the routed layout from run 08 (Routing, GDS and the
-whole sign-off run), where the sign-off figures are also in `runs/signoff.csv`.
+records (Clock tree and scan chains), and routing from run 08 (First detailed route).
 
 | target | specification | measured | from |
 |---|---|---|---|
