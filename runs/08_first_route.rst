@@ -67,11 +67,17 @@ quarter of the M2 demand up:
    * - Hold violators before hold repair (10 ps margin)
      - worst -29.8 ps, not repaired
      - 659
+   * - Worst hold at BC after repair, hold buffers
+     - not repaired
+     - +10.0 ps (the margin), 857
 
 The clock nets on M4 to M7 also shorten the clock wires' delay, which is
 most of the setup gain before repair. These adjustments, with a bound of
 2,000 iterations on each repair pass, are the flow's global-route stage now
-(``make flow-grt``). Hold repair there stalled again at -6.5 ps against the
-10 ps margin on one scan input (``u_rob.g_write_pair[0].data_q[22]`` SI) and
-runs to its bound. Not run: detailed routing to the end, fill, the GDS, the
-ECO stage and the whole sign-off run.
+(``make flow-grt``). Hold repair there stalled for a while at -6.5 ps against
+the 10 ps margin on one scan input (``u_rob.g_write_pair[0].data_q[22]`` SI),
+then met the margin everywhere after 680 iterations with 857 hold buffers,
+and the incremental routes after each repair left no congestion report. The
+stage's database (``5_1_grt.odb``) is the start of the next detailed route.
+Not run: detailed routing to the end, fill, the GDS, the ECO stage and the
+whole sign-off run.

@@ -15,4 +15,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 07_clock_tree,cts,0.000,0.000,0.0099,,,15897
 07_clock_tree,global_route,-0.0874,-35.963,-0.0298,0,,
 08_first_route,detail_route,,,,,46667,
-08_first_route,global_route,0.0001,0.000,,0,,
+08_first_route,global_route,0.0001,0.000,0.0100,0,,

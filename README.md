@@ -22,7 +22,7 @@ records (Clock tree and scan chains), and routing from run 08 (First detailed ro
 | target | specification | measured | from |
 |---|---|---|---|
 | core clock at SS, 0.63 V, 100 C | 850 MHz (1.176 ns) | met after repair at the clock tree (placement parasitics) and at global routing (+0.1 ps, global-route parasitics); not yet routed in detail | runs 07, 08 |
-| hold at FF | met | +9.9 ps after the clock tree (10 ps margin); at global routing 659 endpoints under the 10 ps margin before repair, which stalls at -6.5 ps against it on one scan input | runs 07, 08 |
+| hold at FF | met | +9.9 ps after the clock tree and +10.0 ps after repair at global routing (10 ps margin, 857 more hold buffers); not yet routed in detail | runs 07, 08 |
 | local-memory rate, all channels active | at least 990 beats per 1000 cycles | 1000 | bench `workload` |
 | semaphore increment to dependent read | at most 10 cycles | 9 | bench `sem_latency` |
 | issue arbiter | different channels back to back | fails, see Status | bench `arbiter` |
