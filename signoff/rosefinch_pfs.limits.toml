@@ -82,3 +82,8 @@ min = 990
 [[goal]]
 figure = "bench_sem_to_req_cycles"       # semaphore increment at a port to the first dependent read request
 max = 10
+
+[[goal]]
+figure = "die_area_um2"                  # outline fixed at RTL freeze: die 502.79 x 111.78 um, 4.5:1 at 52% starting utilization
+min = 56190
+max = 56215
