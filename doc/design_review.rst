@@ -217,3 +217,67 @@ request port in nine cycles instead of seven, within the limit of ten. The
 arbiter no longer has to hold back a channel whose counter has a waiting port
 request. The semaphore pipeline model checks the new scheme cycle by cycle,
 and ``sem_contention`` runs it at full size.
+
+
+Findings from verification
+==========================
+
+The testbench, written from the interface specification, raised four cases
+against the plan and the specification. None of them changes the
+architecture or the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R12
+     - The run ``arbiter`` asked for half of its steady-state reads to follow
+       a read of another channel in the next cycle, and measured 3 of 167.
+       While responses stream, every first beat takes the single-port tracker
+       SRAM for its lookup, which leaves every second cycle for an issue
+       write. This is the load of 1.0 per cycle that the plan budgets. The
+       requirement asks for a grant and a priority update in one cycle, not
+       for a read in every cycle.
+     - low
+     - No design change. The interface specification, section Issue rate,
+       now gives the binding time, the tracker's write queue, the rate of one
+       read in every two cycles while first beats stream, and the slot that
+       each first beat costs. The run checks the back-to-back reads that
+       binding allows before the first response, and a cause at the ports
+       for every cycle without a read.
+     - ``arbiter``
+   * - R13
+     - The run ``workload`` reported 1000 beats per 1000 cycles, above the
+       ceiling of 996 that descriptor beats on the response port allow. Its
+       lists held two descriptors per channel, so every descriptor read came
+       before the measurement window.
+     - medium
+     - The lists are four descriptors longer than the queue, and the window
+       runs from the first fetch beyond the prefetched descriptors to the
+       last. The run measures 996 and fails below 990.
+     - ``workload``
+   * - R14
+     - ``test_mode`` falls 9 cycles after ``rst_n`` rises. The stretch
+       counter behind the bypass is still running, so the core returns to
+       reset until edge 68. Had it fallen after the first initial credit, the
+       core would hand out its credits a second time. The specification did
+       not say either.
+     - medium
+     - No design change. The specification, section Resets, states the
+       behaviour, and that ``test_mode`` must then fall before edge 16.
+     - ``core_reset``
+   * - R15
+     - A mutant that loads the response registers of port 1 in every cycle
+       survived, because the specification held ``sem_rsp_ok`` and
+       ``sem_rsp_value`` valid only with ``sem_rsp_valid``. A core that reads
+       them between responses could see any value.
+     - low
+     - No design change. The specification, section Semaphore ports, states
+       that both keep the port's last response until the next one and read
+       zero after a core reset.
+     - Port checks of the testbench in every run

@@ -367,7 +367,10 @@ Handshake and timing:
   applied, so in cycle 2 at the earliest. Without other sources on the same
   counter a port takes one request in every cycle and answers each in cycle 2.
 - ``sem_rsp_valid[p]`` is high for exactly one cycle per request and cannot be
-  held off. ``sem_rsp_ok`` and ``sem_rsp_value`` are valid only with it.
+  held off.
+- ``sem_rsp_ok[p]`` and the port's slice of ``sem_rsp_value`` keep the values
+  of the port's last response until its next response. After a core reset
+  they are zero until the port's first response.
 - Each port answers in request order.
 - A response comes at most 14 cycles after its request transfer, whatever the
   contention on the counter.
@@ -688,7 +691,18 @@ after the core reset, and the cycle numbers in this section count from it. In
 the same way the APB logic leaves reset at edge 4 of ``pclk``.
 
 In scan test (``test_mode`` high) both synchronizers are bypassed and the
-resets follow ``rst_n`` and ``presetn`` directly, without the stretch.
+resets follow ``rst_n`` and ``presetn`` directly, without the stretch. The
+core logic then leaves reset as ``rst_n`` rises, so its cycle 0 begins at edge
+0 and its first initial credit goes out in the cycle that begins at edge 16.
+
+The bypass switches at once, and the synchronizers keep running behind it.
+If ``test_mode`` falls while ``rst_n`` is high but before edge 68, the core
+logic is in reset again from the next ``clk`` edge and leaves it at edge 68,
+as after a reset in functional operation. What the core did since ``rst_n``
+rose is undone, and the drain and the initial credits start again from the
+new cycle 0. The router's credit counter is not reset again, so ``test_mode``
+must then fall before edge 16. From edge 68 on, ``test_mode`` falling does
+not disturb the core.
 
 Core reset alone
 ----------------
@@ -795,5 +809,37 @@ The descriptor beats share the response port, so the first figure cannot
 exceed 512 / 514 of the port, about 996. The testbench prints each as
 ``FIGURE lmem_beats_per_kcycle N`` and ``FIGURE sem_to_req_cycles N``.
 
-With the request port free, reads of different channels can be requested in
-consecutive cycles.
+Issue rate
+----------
+
+Four address generators issue the reads, each bound to one channel at a
+time. In every cycle in which a generator is free and a channel is eligible,
+the arbiter binds one such channel to a free generator and moves its
+priority past that channel. The generator offers the first read of the
+binding on ``noc_req_valid`` four cycles after the grant and the further
+reads of the descriptor in the cycles after that. It can take its next grant
+in the cycle after the one in which it first offered its last read. These
+times grow only when arriving descriptors take the descriptor queue, when
+the tracker holds a read back (below), or when two generators end their
+bindings in the same cycle. A binding of one read thus holds a generator for
+five cycles, and on descriptors of one read the four generators offer four
+reads in every five cycles, each of a channel other than the read before it.
+
+The read tracker writes a word for each read into a single-port SRAM and
+looks up the word of each first response beat, so both share one access per
+cycle. With ``noc_req_ready`` high:
+
+- A first beat that is on the response port in cycle t is looked up in
+  cycle t + 1. Lookups go first.
+- Reads are written in the order in which they are offered, from the cycle
+  in which each is first offered, one in every cycle without a lookup while
+  any wait. A read whose first beat is looked up before its write is never
+  written. It leaves the queue in its turn, in a cycle with or without a
+  lookup, and that cycle writes nothing.
+- At most four reads wait for their write. A read can be offered in cycle
+  t + 1 only if at most three of the reads offered up to cycle t still wait in
+  cycle t.
+
+While first beats arrive in every second cycle, the block therefore offers one
+read in every two cycles. Once four writes wait, a first beat in cycle t costs
+the read that would have been offered in cycle t + 3.

@@ -226,6 +226,26 @@ module rpfs_tb;
   bit     record_issue = 1'b0;
   longint issue_cycles [$];
   int     issue_channels [$];
+  bit     first_beat [2];       // first beat on the port in this cycle and in the one before
+  int     first_beat_tag [2];
+
+  // TRACKER PORT MODEL
+  // Exact only while noc_req_ready stays high.
+  bit     tracker_check = 1'b0;
+  int     tracker_tags [$];
+  bit     tracker_dead [$];
+  int     tracker_before = 0;   // writes waiting in the previous cycle
+  bit     tracker_pop = 1'b0;
+  int     tracker_unwritten = 0;
+
+  // per cycle of a recorded burst
+  longint record_start = 0;
+  bit     record_offered [$];
+  int     record_channel [$];
+  bit     record_full [$];
+  bit     record_first [$];
+  int     record_tags [$];
+  int     record_bank [$];
   bit     watch_armed = 1'b0;
   line_t  watch_line = '0;
   longint watch_cycle = -1;
@@ -252,7 +272,41 @@ module rpfs_tb;
     return -1;
   endfunction
 
+  // A first beat in cycle t is looked up in cycle t + 1, which writes
+  // nothing. A read whose first beat is looked up while it waits is never
+  // written and leaves in its turn, lookup or not.
+  task automatic tracker_step(input bit offered, input int tag);
+    bit lookup;
+    if (tracker_pop) begin
+      void'(tracker_tags.pop_front());
+      void'(tracker_dead.pop_front());
+    end
+    if (offered) begin
+      if (tracker_before >= 4)
+        fail($sformatf("read with tag %0d offered while %0d tracker writes wait", tag, tracker_before));
+      tracker_tags.push_back(tag);
+      tracker_dead.push_back(1'b0);
+    end
+    lookup = first_beat[1];
+    tracker_pop = tracker_tags.size() != 0 && (tracker_dead[0] || !lookup);
+    if (lookup)
+      foreach (tracker_tags[i])
+        if (tracker_tags[i] == first_beat_tag[1] && !tracker_dead[i]) begin
+          tracker_dead[i] = 1'b1;
+          tracker_unwritten++;
+        end
+    tracker_before = tracker_tags.size();
+  endtask
+
   task automatic noc_request_step();
+    bit offered;
+    bit full;
+    int offered_tag;
+    int offered_channel;
+    offered = noc_req_valid && !request_was_waiting && !in_drain;
+    offered_tag = int'(noc_req_flit[7:0]);
+    offered_channel = -1;
+
     if (watch_armed && watch_cycle < 0 && noc_req_valid && noc_req_flit[41:8] == watch_line)
       watch_cycle = cycle;
 
@@ -287,6 +341,16 @@ module rpfs_tb;
       read_bank[tag] = -1;
       if (kind == 1) begin
         descriptor_reads++;
+        if (descriptor_reads == window_open_read) begin
+          window_first = beats_accepted;
+          window_first_cycle = cycle;
+          window_first_time = $realtime;
+        end
+        if (descriptor_reads == window_close_read) begin
+          window_last = beats_accepted;
+          window_last_cycle = cycle;
+          window_last_time = $realtime;
+        end
       end else begin
         int bank;
         data_reads++;
@@ -297,11 +361,31 @@ module rpfs_tb;
           bank_peak[bank] = bank_count[bank];
         if (bank_count[bank] > bank_check_limit)
           fail($sformatf("bank %0d has %0d reads outstanding, limit %0d", bank, bank_count[bank], bank_check_limit));
+        offered_channel = channel;
         if (record_issue) begin
           issue_cycles.push_back(cycle);
           issue_channels.push_back(channel);
         end
       end
+    end
+
+    full = tracker_before >= 4;
+    if (tracker_check)
+      tracker_step(offered, offered_tag);
+    if (record_issue) begin
+      int peak;
+      peak = 0;
+      foreach (bank_count[bank])
+        if (bank_count[bank] > peak)
+          peak = bank_count[bank];
+      if (record_offered.size() == 0)
+        record_start = cycle;
+      record_offered.push_back(offered);
+      record_channel.push_back(offered_channel);
+      record_full.push_back(full);
+      record_first.push_back(first_beat[0]);
+      record_tags.push_back(pending_reads);
+      record_bank.push_back(peak);
     end
 
     // A first beat driven at the last edge frees its bank only now, since a
@@ -395,6 +479,11 @@ module rpfs_tb;
         credits--;
     end
 
+    first_beat[1] = first_beat[0];
+    first_beat_tag[1] = first_beat_tag[0];
+    first_beat[0] = valid && response_state != 0;
+    first_beat_tag[0] = int'(tag);
+
     if (trace && valid)
       $display("%0d: response tag %0d", cycle, tag);
     noc_rsp_valid <= valid;
@@ -406,7 +495,9 @@ module rpfs_tb;
   int     lmem_ready_percent = 100;
   bit     lmem_hold = 1'b0;
   longint beats_accepted = 0;
-  longint window_first = -1;
+  int     window_open_read = -1;   // descriptor reads that open and close the window
+  int     window_close_read = -1;
+  longint window_first = -1;      // beats accepted at the window's ends
   longint window_last = -1;
   longint window_first_cycle = -1;
   longint window_last_cycle = -1;
@@ -424,14 +515,6 @@ module rpfs_tb;
         $display("%0d: local beat %h", cycle, lmem_wr_addr);
       check(model.on_lmem(lmem_wr_addr, lmem_wr_data, cycle));
       beats_accepted++;
-      if (beats_accepted == window_first) begin
-        window_first_cycle = cycle;
-        window_first_time = $realtime;
-      end
-      if (beats_accepted == window_last) begin
-        window_last_cycle = cycle;
-        window_last_time = $realtime;
-      end
     end
 
     lmem_was_waiting = lmem_wr_valid && !lmem_wr_ready && !in_drain;
@@ -455,6 +538,9 @@ module rpfs_tb;
   bit           sem_exact_latency = 1'b0;
   longint       sem_accept_log [$];
   int           sem_results = 0;
+  logic [3:0]   sem_held_ok = '0;
+  logic [15:0]  sem_held_value [4] = '{default: '0};
+  bit           sem_hold_judged = 1'b0;
 
   task automatic sem_step();
     sem_result_t results [$];
@@ -462,6 +548,18 @@ module rpfs_tb;
     logic [7:0]  op;
     logic [19:0] id;
     logic [63:0] value;
+
+    // ok and value hold from one response of a port to its next
+    for (int port = 0; port < 4; port++)
+      if (sem_rsp_valid[port]) begin
+        sem_held_ok[port] = sem_rsp_ok[port];
+        sem_held_value[port] = sem_rsp_value[16*port +: 16];
+      end else if (sem_hold_judged && (sem_rsp_ok[port] !== sem_held_ok[port] || sem_rsp_value[16*port +: 16] !== sem_held_value[port])) begin
+        fail($sformatf("sem port %0d: ok %b value %0d between responses, the last response gave %b and %0d", port,
+                       sem_rsp_ok[port], sem_rsp_value[16*port +: 16], sem_held_ok[port], sem_held_value[port]));
+        sem_held_ok[port] = sem_rsp_ok[port];
+        sem_held_value[port] = sem_rsp_value[16*port +: 16];
+      end
 
     for (int port = 0; port < 4; port++)
       if (sem_rsp_valid[port] && !in_reset && cycle >= 8) begin
@@ -548,6 +646,8 @@ module rpfs_tb;
       sem_outstanding[port].delete();
       sem_queue[port].delete();
       sem_presented[port] = 1'b0;
+      sem_held_ok[port] = 1'b0;
+      sem_held_value[port] = '0;
     end
     foreach (used[c])
       used[c] = 1'b0;
@@ -565,6 +665,7 @@ module rpfs_tb;
     in_reset = cycle >= quiet_start && cycle < quiet_end;
     in_drain = cycle < 8 || (cycle >= quiet_start && cycle < quiet_end + RESET_DRAIN);
     credit_quiet = cycle >= quiet_start && cycle < quiet_end + 16;
+    sem_hold_judged = cycle >= 8 && !(cycle >= reset_fall_edge && cycle < quiet_end);
     if (cycle < 8)
       return;
     if (in_reset && sem_req_ready != '0)
@@ -861,10 +962,9 @@ module rpfs_tb;
   // TESTS
 
   task automatic test_workload();
-    int     waits_on [COUNTERS];
-    int     per_channel;
-    longint total;
-    per_channel = 2;
+    int waits_on [COUNTERS];
+    int per_channel;
+    per_channel = queue_depth + 4;
     latency_min = 64;
     latency_max = 256;
     foreach (waits_on[id])
@@ -876,12 +976,14 @@ module rpfs_tb;
         sem_push(id % 4, OP_ADD, id, waits_on[id]);
     sem_drain();
 
-    // The window runs from the 4096th accepted beat to the 4096th before the
-    // last, which leaves out the first fetches, the ramp to full occupancy
-    // and the tail in which channels finish one by one.
-    total = longint'(channels) * per_channel * 512;
-    window_first = 4096;
-    window_last = total - 4096;
+    // Each list is four descriptors longer than the queue, so each of the
+    // first four descriptors of a channel makes room for one more fetch once
+    // its reads are requested. The window runs from the first of these
+    // fetches to the last, where every descriptor run brings its descriptor
+    // read onto the response port.
+    window_open_read = channels * queue_depth + 1;
+    window_close_read = channels * per_channel;
+    tracker_check = 1'b1;
 
     for (int c = 0; c < channels; c++) begin
       rpfs_descriptor list [$];
@@ -910,18 +1012,23 @@ module rpfs_tb;
       end
     join_none
 
-    wait_idle(200000, "workload");
+    wait_idle(400000, "workload");
     background_stop = 1'b1;
+    tracker_check = 1'b0;
     if (window_first_cycle < 0 || window_last_cycle <= window_first_cycle) begin
       fail("workload window not reached");
     end else begin
+      longint beats;
       longint rate;
-      rate = (window_last - window_first) * 1000 / (window_last_cycle - window_first_cycle);
-      $display("workload: %0d channels, %0d beats, window %0d beats in %0d cycles", channels, beats_accepted,
-               window_last - window_first, window_last_cycle - window_first_cycle);
+      beats = window_last - window_first;
+      rate = beats * 1000 / (window_last_cycle - window_first_cycle);
+      $display("workload: %0d channels, %0d beats, window %0d beats in %0d cycles with %0d descriptor reads", channels,
+               beats_accepted, beats, window_last_cycle - window_first_cycle, window_close_read - window_open_read);
       $display("FIGURE lmem_beats_per_kcycle %0d", rate);
       $display("FIGURE workload_window_start_ns %0d", longint'(window_first_time));
       $display("FIGURE workload_window_end_ns %0d", longint'(window_last_time));
+      if (rate < 990)
+        fail($sformatf("workload: %0d local-memory beats per 1000 cycles, below the specified 990", rate));
     end
     cycles(400);
     final_checks();
@@ -1014,10 +1121,12 @@ module rpfs_tb;
   endtask
 
   task automatic test_arbiter();
-    int longest;
-    int run;
     int counts [MAX_CHANNELS];
+    int reads_of [MAX_CHANNELS][$];
     bit fair;
+    int first;
+    int last;
+    int beat;
     latency_min = 16;
     latency_max = 32;
     apb_write(BANK_LIMIT, 0);
@@ -1041,46 +1150,125 @@ module rpfs_tb;
     for (int c = 0; c < channels; c++)
       apb_expect(ch_status(c), (32'(slots) << 8) | (32'(queue_depth) << 4) | 32'h1);
 
+    tracker_check = 1'b1;
     record_issue = 1'b1;
     apb_write(BANK_LIMIT, 32);
     wait_idle(20000, "arbiter burst");
     record_issue = 1'b0;
-
-    // back-to-back reads of different channels
-    longest = 1;
-    run = 1;
-    for (int i = 1; i < issue_cycles.size(); i++) begin
-      if (issue_cycles[i] == issue_cycles[i - 1] + 1 && issue_channels[i] != issue_channels[i - 1])
-        run++;
-      else
-        run = 1;
-      if (run > longest)
-        longest = run;
-    end
-    $display("arbiter: %0d reads in %0d cycles, longest back-to-back run of different channels %0d",
-             issue_cycles.size(), issue_cycles.size() ? issue_cycles[$] - issue_cycles[0] + 1 : 0, longest);
+    tracker_check = 1'b0;
     if (issue_cycles.size() != channels * queue_depth)
       fail($sformatf("arbiter burst: %0d reads, expected %0d", issue_cycles.size(), channels * queue_depth));
-    if (longest < 4)
-      fail($sformatf("no run of four reads of different channels on consecutive cycles (longest %0d)", longest));
 
-    // Past the first round and before the last two, four generators that
-    // each bind for five cycles put three of every four reads right behind
-    // the one before. Half allows slower binding but not a grant every other
-    // cycle.
-    begin
-      int pairs;
-      int adjacent;
-      pairs = 0;
-      adjacent = 0;
-      for (int i = channels + 1; i < channels * (queue_depth - 2) && i < issue_cycles.size(); i++) begin
-        pairs++;
-        if (issue_cycles[i] == issue_cycles[i - 1] + 1 && issue_channels[i] != issue_channels[i - 1])
-          adjacent++;
+    // burst bounds in the record
+    first = -1;
+    last = -1;
+    beat = -1;
+    foreach (record_channel[i])
+      if (record_channel[i] >= 0) begin
+        if (first < 0)
+          first = i;
+        last = i;
+        reads_of[record_channel[i]].push_back(i);
       end
-      $display("arbiter: %0d of %0d reads in the steady part follow the one before on the next cycle", adjacent, pairs);
-      if (2 * adjacent < pairs)
-        fail($sformatf("arbiter: only %0d of %0d reads follow a read of another channel on the next cycle", adjacent, pairs));
+    for (int i = first; first >= 0 && i < record_first.size(); i++)
+      if (record_first[i]) begin
+        beat = i;
+        break;
+      end
+    if (first < 0 || beat < 0) begin
+      fail("arbiter burst: no read or no response recorded");
+      final_checks();
+      return;
+    end
+
+    // Until the first beat's lookup can hold a write back, only binding
+    // limits the reads. A one-read binding holds a generator for five
+    // cycles, so four generators give four reads in every five cycles, three
+    // of them right behind a read of another channel.
+    begin
+      int width;
+      int reads;
+      int pairs;
+      int expected_reads;
+      int expected_pairs;
+      width = beat + 2 - first + 1;
+      expected_reads = 4 * (width / 5) + (width % 5 < 4 ? width % 5 : 4);
+      expected_pairs = 3 * (width / 5) + (width % 5 > 1 ? (width % 5 < 4 ? width % 5 : 4) - 1 : 0);
+      reads = 0;
+      pairs = 0;
+      for (int i = first; i <= beat + 2; i++) begin
+        if (record_channel[i] >= 0)
+          reads++;
+        if (i > first && record_channel[i] >= 0 && record_channel[i - 1] >= 0 && record_channel[i] != record_channel[i - 1])
+          pairs++;
+      end
+      $display("arbiter: %0d cycles from the first read to the first response: %0d reads, %0d right behind a read of another channel; binding allows %0d and %0d",
+               width, reads, pairs, expected_reads, expected_pairs);
+      if (reads != expected_reads || pairs < expected_pairs)
+        fail($sformatf("arbiter: %0d reads and %0d back-to-back pairs before the first response, expected %0d and %0d",
+                       reads, pairs, expected_reads, expected_pairs));
+    end
+
+    // Every cycle without a read, up to the last one, needs a cause seen at
+    // the ports: a full tracker write queue, four generators binding, no
+    // eligible channel, no free tag or a bank at its limit.
+    begin
+      int causes [6];
+      int idle;
+      int shown;
+      string names [6] = '{"tracker write queue full", "every generator binding", "no eligible channel",
+                           "no free tag", "bank at its limit", "none"};
+      foreach (causes[k])
+        causes[k] = 0;
+      idle = 0;
+      shown = 0;
+      for (int i = first + 1; i <= last; i++) begin
+        int cause;
+        int recent;
+        bit eligible;
+        if (record_offered[i])
+          continue;
+        idle++;
+        recent = 0;
+        for (int j = i - 4; j < i; j++)
+          if (j >= 0 && record_offered[j])
+            recent++;
+        eligible = 1'b0;
+        for (int c = 0; c < channels; c++) begin
+          bit bound;
+          if (reads_of[c].size() == 0 || reads_of[c][$] < i)
+            continue;
+          bound = 1'b0;
+          foreach (reads_of[c][k])
+            if (reads_of[c][k] >= i - 4 && reads_of[c][k] < i)
+              bound = 1'b1;
+          if (!bound)
+            eligible = 1'b1;
+        end
+        cause = 5;
+        if (record_full[i])
+          cause = 0;
+        else if (recent == 4)
+          cause = 1;
+        else if (!eligible)
+          cause = 2;
+        else
+          for (int j = (i < 6 ? 0 : i - 6); j < i; j++) begin
+            if (j >= i - 3 && record_tags[j] >= 255 && cause == 5)
+              cause = 3;
+            if (record_bank[j] >= 32 && cause == 5)
+              cause = 4;
+          end
+        causes[cause]++;
+        if (cause == 5 && shown < 4) begin
+          fail($sformatf("arbiter: no read in cycle %0d with a free generator, an eligible channel and room in the tracker",
+                         record_start + i));
+          shown++;
+        end
+      end
+      $display("arbiter: %0d reads in cycles %0d to %0d, %0d cycles without a read: %0d %s, %0d %s, %0d %s, %0d %s, %0d %s, %0d %s",
+               issue_cycles.size(), record_start + first, record_start + last, idle, causes[0], names[0], causes[1], names[1],
+               causes[2], names[2], causes[3], names[3], causes[4], names[4], causes[5], names[5]);
     end
 
     // round robin keeps every eligible channel within two grants of the others
@@ -1113,6 +1301,7 @@ module rpfs_tb;
 
   task automatic test_reorder();
     int count;
+    tracker_check = 1'b1;
     latency_min = 1;
     latency_max = 400;
     beat_gap_percent = 15;
@@ -1189,6 +1378,11 @@ module rpfs_tb;
       list.push_back(shape(channel, 32, 4, 32, random_range(0, 4095)));
       start_list(channel, list);
     end
+    wait_idle(60000, "short round trips");
+    tracker_check = 1'b0;
+    $display("reorder: %0d reads looked up before their tracker write", tracker_unwritten);
+    if (tracker_unwritten == 0)
+      fail("reorder: no first beat found its read still waiting for the tracker write");
     final_checks();
   endtask
 
@@ -1721,6 +1915,7 @@ module rpfs_tb;
     begin
       longint start_beats;
       longint rise;
+      longint fall;
       start_beats = beats_accepted;
       while (beats_accepted < start_beats + 300 || pending_reads < 10)
         @(posedge clk);
@@ -1735,14 +1930,69 @@ module rpfs_tb;
       if (sem_req_ready != 4'hf || cycle - rise > 3)
         fail($sformatf("test mode: sem_req_ready %b %0d cycles after rst_n rose, expected high within 3", sem_req_ready, cycle - rise));
 
-      // The stretch counter behind the bypass is still running, so test mode
-      // must stay high until it has run out or the reset comes back.
-      cycles(100);
+      // A count added in test mode survives test_mode falling right after
+      // edge 68, where the stretch behind the bypass has run out.
+      sem_push(1, OP_ADD, 9, 7);
+      sem_drain();
+      while (cycle < rise + 67)
+        @(posedge clk);
       #0.2;
       test_mode = 1'b0;
+      fall = cycle;
+      for (int wait_cycles = 0; wait_cycles < 20; wait_cycles++) begin
+        @(posedge clk);
+        if (sem_req_ready != 4'hf) begin
+          fail($sformatf("test_mode falling after edge %0d reset the core (sem_req_ready %b)", fall - rise, sem_req_ready));
+          break;
+        end
+      end
+      sem_push(2, OP_READ, 9, 0);
+      sem_drain();
       apb_expect(STATUS, 32'h1);
       apb_expect(ACTIVE, 0);
       wait_drain_end();
+    end
+
+    // test_mode falling before edge 68 puts the core back in reset until
+    // edge 68, as after a reset in functional operation
+    begin
+      longint rise;
+      longint fall;
+      longint back;
+      #0.2;
+      test_mode = 1'b1;
+      reset_enter_edges = 2;
+      reset_leave_edges = -3;
+      core_reset_pulse(6);
+      rise = reset_rise_edge;
+      sem_push(0, OP_ADD, 10, 5);
+      sem_drain(20);
+      while (cycle < rise + 8)
+        @(posedge clk);
+      #0.2;
+      test_mode = 1'b0;
+      fall = cycle;
+      reset_fall_edge = fall;
+      reset_leave_edges = CORE_STRETCH;
+      back = -1;
+      for (int wait_cycles = 0; wait_cycles < 100 && back < 0; wait_cycles++) begin
+        @(posedge clk);
+        if (sem_req_ready == 4'hf && cycle > fall + 2)
+          back = cycle;
+      end
+      // Edge k after the rise is sampled with cycle at rise + k - 1, so ready
+      // in cycles 0 to 2 after edge 68 is seen at rise + 68 to rise + 70.
+      $display("core_reset: test_mode fell after edge %0d, sem_req_ready seen high again at edge %0d", fall - rise, back - rise + 1);
+      if (back < rise + 68 || back > rise + 70)
+        fail($sformatf("test_mode falling after edge %0d: sem_req_ready seen high again at edge %0d, expected 69 to 71",
+                       fall - rise, back - rise + 1));
+      sem_push(3, OP_READ, 10, 0);
+      sem_drain();
+      apb_expect(STATUS, 32'h1);
+      wait_drain_end();
+      cycles(50);
+      if (credits != RSP_CREDITS)
+        fail($sformatf("%0d credits after test_mode fell during the stretch, expected %0d", credits, RSP_CREDITS));
     end
 
     // traffic after the test-mode reset
@@ -1930,7 +2180,7 @@ module rpfs_tb;
     end
     foreach (used[c])
       used[c] = 1'b0;
-    watchdog_cycles = test_name == "workload" ? 150000 : 90000;
+    watchdog_cycles = test_name == "workload" ? 400000 : 90000;
 
     // power-on reset of both domains
     rst_n = 1'b0;
