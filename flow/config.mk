@@ -38,6 +38,7 @@ export SYNTH_ARGS = -noabc -nofsm
 export ADDER_MAP_FILE :=
 export ABC_AREA = 0
 export POST_SYNTH_TCL = $(FLOW_DIR)/scan_swap.tcl
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_memory.tcl
 
 # FLOORPLAN
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
@@ -47,8 +48,12 @@ export TAPCELL_TCL = $(FLOW_DIR)/taps.tcl
 export PRE_PDN_TCL = $(FLOW_DIR)/tracks.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/power_stacks.tcl
+# The outline fixed at RTL freeze from these targets: 9,271 sites by 406
+# rows (outline.tcl)
 export TARGET_UTILIZATION = 0.52
 export TARGET_ASPECT = 4.5
+export CORE_SITES = 9271
+export CORE_ROWS = 406
 export CORE_SPACING = 1.08
 export ROB_CHANNEL = 20.0
 export MIN_CHANNEL = 14.0

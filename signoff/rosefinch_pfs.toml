@@ -101,3 +101,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops after synthesis, and the chains are stitched in the layout"
+
+# EQUIVALENCE WITH THE RTL
+# Synthesis replaces bit 1 of the unreset slot_wrap_q, whose input is always
+# 1 (channel * 20 + 18), by a constant, and keeps one flop for
+# consume_below_q[1] and the equal consume_select_q[0]. What they feed is
+# compared on the check's random runs.
+[[retimed]]
+registers = ["g_addrgen*.u_addrgen.slot_wrap_q", "u_sema.consume_below_q"]
+reason = "synthesis ties the constant bit 1 of the unreset slot_wrap_q to 1 and merges consume_below_q[1] with the equal consume_select_q[0]"
