@@ -40,6 +40,17 @@ proc free_tracks { pattern low high reference } {
   return [lmap entry [lsort -integer -index 0 $found] { lindex $entry 1 }]
 }
 
+# The kit's VIA12 reaches 2 nm beyond the 18 nm rail on M1, and the
+# detailed router cannot clear the corner spacing that this leaves to the
+# cells' M1 pins. The rail via keeps its M1 inside the rail.
+set ::rail_via [$block findVia rail_via12]
+if { $::rail_via == "NULL" } {
+  set ::rail_via [odb::dbVia_create $block rail_via12]
+  odb::dbBox_create $::rail_via [$tech findLayer M1] -9 -9 9 9
+  odb::dbBox_create $::rail_via [$tech findLayer V1] -9 -9 9 9
+  odb::dbBox_create $::rail_via [$tech findLayer M2] -11 -9 11 9
+}
+
 set ::m3 [track_pattern M3 x]
 set ::m4 [track_pattern M4 y]
 set ::m5 [track_pattern M5 x]
@@ -107,14 +118,74 @@ proc add_track_wire { swire layer_name direction track from to half extension le
 }
 
 proc add_via { swire via_name x y } {
-  odb::dbSBox_create $swire [[[ord::get_db] getTech] findVia $via_name] $x $y STRIPE
+  if { $via_name == "rail_via12" } {
+    odb::dbSBox_create $swire $::rail_via $x $y STRIPE
+  } else {
+    odb::dbSBox_create $swire [[[ord::get_db] getTech] findVia $via_name] $x $y STRIPE
+  }
+}
+
+# OCCUPANCY
+# Stacks of neighbouring rails can reach the same M7 track. Their tops (V5
+# to V8 and the M8 pad) keep two M6 tracks apart, and M5 pieces on one track
+# either join or keep 0.1 um apart, which the deck's cut and end-of-line
+# spacings need.
+set ::tops [dict create]
+set ::m5_pieces [dict create]
+
+proc m5_span { y4 y6 } {
+  set low [expr { min($y4, $y6) - 27 }]
+  set high [expr { max($y4, $y6) + 27 }]
+  if { $high - $low < 84 } {
+    set middle [expr { ($low + $high) / 2 }]
+    set low [expr { $middle - 42 }]
+    set high [expr { $low + 84 }]
+  }
+  return [list $low $high]
+}
+
+proc stack_fits { net x5 y4 y6 x7 } {
+  dict for {column levels} $::tops {
+    if { abs($column - $x7) >= 250 } {
+      continue
+    }
+    foreach level $levels {
+      if { abs($level - $y6) < 128 } {
+        return 0
+      }
+    }
+  }
+  lassign [m5_span $y4 $y6] low high
+  if { [dict exists $::m5_pieces $x5] } {
+    foreach piece [dict get $::m5_pieces $x5] {
+      lassign $piece other_low other_high other_net
+      if { $other_net != $net && $low < $other_high + 100 && $high > $other_low - 100 } {
+        return 0
+      }
+    }
+  }
+  return 1
 }
 
 # From V4 at (x5, y4) up through M5 to the free M6 track y6, across M6 to the
 # free M7 track x7, and up to the top layer.
 proc upper_stack { swire x5 y4 y6 x7 top } {
+  set net [[$swire getNet] getName]
+  dict lappend ::tops $x7 $y6
+  lassign [m5_span $y4 $y6] low high
+  if { [dict exists $::m5_pieces $x5] } {
+    foreach piece [dict get $::m5_pieces $x5] {
+      lassign $piece other_low other_high
+      if { $low < $other_high + 100 && $high > $other_low - 100 } {
+        set low [expr { min($low, $other_low) }]
+        set high [expr { max($high, $other_high) }]
+      }
+    }
+  }
+  dict lappend ::m5_pieces $x5 [list $low $high $net]
+
   add_via $swire VIA45 $x5 $y4
-  add_track_wire $swire M5 vertical $x5 $y4 $y6 12 27 84
+  add_wire $swire M5 [expr { $x5 - 12 }] $low [expr { $x5 + 12 }] $high
   add_via $swire VIA56 $x5 $y6
   add_track_wire $swire M6 horizontal $y6 $x5 $x7 16 27 70
   add_via $swire VIA67 $x7 $y6
@@ -131,7 +202,7 @@ proc rail_stack { swire x7 y y6 top } {
   set x3 [nearest_track $::m3 $x7]
   set x5 [nearest_track $::m5 $x7]
   set y4 [nearest_track $::m4 $y]
-  add_via $swire VIA12 $x3 $y
+  add_via $swire rail_via12 $x3 $y
   add_track_wire $swire M2 horizontal $y $x3 $x3 9 20 40
   add_via $swire VIA23 $x3 $y
   add_track_wire $swire M3 vertical $x3 $y $y4 9 17 40
@@ -140,12 +211,24 @@ proc rail_stack { swire x7 y y6 top } {
   upper_stack $swire $x5 $y4 $y6 $x7 $top
 }
 
-# First free M6 track near y, within reach, at which the stack can end.
-proc stack_level { straps net y reach } {
+# Free M6 tracks near y, within reach, at which the stack can end, with the
+# layer it ends on; the nearest first.
+proc stack_levels { straps net y reach } {
+  set levels {}
   foreach y6 [free_tracks $::m6 [expr { $y - $reach }] [expr { $y + $reach }] $y] {
     set top [stack_top $straps $net $y6]
     if { $top != "none" } {
-      return [list $y6 $top]
+      lappend levels [list $y6 $top]
+    }
+  }
+  return $levels
+}
+
+# The first level at which a stack from (x5, y4) to the M7 track x7 fits
+proc fitting_level { net levels x5 y4 x7 } {
+  foreach level $levels {
+    if { [stack_fits $net $x5 $y4 [lindex $level 0] $x7] } {
+      return $level
     }
   }
   return {}
@@ -155,7 +238,41 @@ set stacks 0
 set missed 0
 
 # RAILS TO THE M9 STRAPS
-# Two stacks where a rail crosses a strap of its net.
+# Two stacks, 0.32 um apart, where a rail crosses a strap of its net. A
+# third one at each crossing lowered the estimated drop by a tenth only.
+set ::per_crossing 2
+
+proc crossing_stacks { swire net_name y4 low high centre levels rail_y } {
+  set placed {}
+  foreach x7 [free_tracks $::m7 $low $high $centre] {
+    if { [llength $placed] == $::per_crossing } {
+      break
+    }
+    set apart 1
+    foreach other $placed {
+      if { abs($x7 - $other) < 320 } {
+        set apart 0
+      }
+    }
+    if { !$apart } {
+      continue
+    }
+    set x5 [nearest_track $::m5 $x7]
+    set level [fitting_level $net_name $levels $x5 $y4 $x7]
+    if { $level == {} } {
+      continue
+    }
+    lassign $level y6 top
+    if { $rail_y == "none" } {
+      upper_stack $swire $x5 $y4 $y6 $x7 $top
+    } else {
+      rail_stack $swire $x7 $rail_y $y6 $top
+    }
+    lappend placed $x7
+  }
+  return [llength $placed]
+}
+
 foreach net_name { VDD VSS } {
   set net [$block findNet $net_name]
   set swire [odb::dbSWire_create $net ROUTED]
@@ -165,6 +282,9 @@ foreach net_name { VDD VSS } {
         continue
       }
       set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+      set y4 [nearest_track $::m4 $y]
+      set levels [stack_levels $straps $net_name $y 600]
+      set count 0
       foreach span [dict get $straps $net_name,M9] {
         lassign $span left right
         set low [expr { max($left, [$box xMin]) + 200 }]
@@ -172,24 +292,12 @@ foreach net_name { VDD VSS } {
         if { $low > $high } {
           continue
         }
-        set level [stack_level $straps $net_name $y 600]
-        if { $level == {} } {
-          incr missed
-          continue
-        }
-        lassign $level y6 top
-        set placed {}
-        foreach x7 [free_tracks $::m7 $low $high [expr { ($left + $right) / 2 }]] {
-          if { [llength $placed] == 2 } {
-            break
-          }
-          if { [llength $placed] == 1 && abs($x7 - [lindex $placed 0]) < 320 } {
-            continue
-          }
-          rail_stack $swire $x7 $y $y6 $top
-          lappend placed $x7
-          incr stacks
-        }
+        incr count [crossing_stacks $swire $net_name $y4 $low $high \
+          [expr { ($left + $right) / 2 }] $levels $y]
+      }
+      incr stacks $count
+      if { $count == 0 } {
+        incr missed
       }
     }
   }
@@ -223,6 +331,7 @@ foreach inst [$block getInsts] {
           incr y4 [expr { $y4 < ($y1 + $y2) / 2 ? [lindex $::m4 1] : -[lindex $::m4 1] }]
         }
         set placed 0
+        set levels [stack_levels $straps $net_name $y4 600]
         foreach span [dict get $straps $net_name,M9] {
           lassign $span left right
           set low [expr { max($left, $x1) + 200 }]
@@ -230,25 +339,10 @@ foreach inst [$block getInsts] {
           if { $low > $high } {
             continue
           }
-          set level [stack_level $straps $net_name $y4 600]
-          if { $level == {} } {
-            continue
-          }
-          lassign $level y6 top
-          set used {}
-          foreach x7 [free_tracks $::m7 $low $high [expr { ($left + $right) / 2 }]] {
-            if { [llength $used] == 2 } {
-              break
-            }
-            if { [llength $used] == 1 && abs($x7 - [lindex $used 0]) < 320 } {
-              continue
-            }
-            upper_stack $swire [nearest_track $::m5 $x7] $y4 $y6 $x7 $top
-            lappend used $x7
-            incr placed
-            incr stacks
-          }
+          incr placed [crossing_stacks $swire $net_name $y4 $low $high \
+            [expr { ($left + $right) / 2 }] $levels none]
         }
+        incr stacks $placed
         if { $placed == 0 } {
           # One stack every 4 um along the stripe to an M8 strap of its net
           foreach span [dict get $straps $net_name,M8] {
@@ -261,9 +355,12 @@ foreach inst [$block getInsts] {
             set y6 [lindex $inside 0]
             for { set x [expr { $x1 + 400 }] } { $x < $x2 - 400 } { incr x 4000 } {
               set x7 [lindex [free_tracks $::m7 $x [expr { $x + 256 }] $x] 0]
-              upper_stack $swire [nearest_track $::m5 $x7] $y4 $y6 $x7 M8
-              incr placed
-              incr stacks
+              set x5 [nearest_track $::m5 $x7]
+              if { [stack_fits $net_name $x5 $y4 $y6 $x7] } {
+                upper_stack $swire $x5 $y4 $y6 $x7 M8
+                incr placed
+                incr stacks
+              }
             }
           }
         }
@@ -282,9 +379,11 @@ foreach inst [$block getInsts] {
           }
           set y6 [lindex $inside 0]
           set x7 [lindex [free_tracks $::m7 [expr { $x5 - 64 }] [expr { $x5 + 64 }] $x5] 0]
-          upper_stack $swire $x5 $y6 $y6 $x7 M8
-          incr placed
-          incr stacks
+          if { [stack_fits $net_name $x5 $y6 $y6 $x7] } {
+            upper_stack $swire $x5 $y6 $y6 $x7 M8
+            incr placed
+            incr stacks
+          }
         }
       }
       if { $placed == 0 } {
