@@ -1,14 +1,32 @@
 # CLOCK GATE CLONES
 # A gate that drives hundreds of flops along the strip would need a subtree
 # of its own, clocked well ahead of the registers that compute its enable.
-# Each gate is cloned here once per group of at most 24 flops, taken in x
-# order, and every clone sits at its group's centre with the original's
-# inputs. A clone then drives its flops directly, as a leaf buffer of the
-# clock tree does (clock_trunk.tcl).
+# Each gate is cloned here once per group of at most group_size flops, and
+# every clone sits at its group's centre with the original's inputs. A clone
+# then drives its flops directly, as a leaf buffer of the clock tree does
+# (clock_trunk.tcl). The groups are compact: split at the median of their
+# longer side, since groups taken in x order alone spanned the whole band and
+# their wires gave the flops up to 214 ps of clock slew at the typical
+# corner, against 60 ps allowed.
 set block [ord::get_db_block]
-set group_size 24
+set group_size 12
 set cloned 0
 set added 0
+
+# Loads {iterm x y} split at the median of their longer side until each
+# group has at most limit members
+proc bisect { loads limit } {
+  if { [llength $loads] <= $limit } {
+    return [list $loads]
+  }
+  set xs [lsort -real [lmap load $loads { lindex $load 1 }]]
+  set ys [lsort -real [lmap load $loads { lindex $load 2 }]]
+  set axis [expr { [lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2 }]
+  set sorted [lsort -real -index $axis $loads]
+  set half [expr { [llength $sorted] / 2 }]
+  return [concat [bisect [lrange $sorted 0 [expr { $half - 1 }]] $limit] \
+    [bisect [lrange $sorted $half end] $limit]]
+}
 
 foreach gate [$block getInsts] {
   if { ![string match ICG* [[$gate getMaster] getName]] } {
@@ -25,26 +43,22 @@ foreach gate [$block getInsts] {
       lappend sinks [list $iterm $x $y]
     }
   }
-  set count [llength $sinks]
-  if { $count <= $group_size } {
+  if { [llength $sinks] <= $group_size } {
     continue
   }
-  set groups [expr { ($count + $group_size - 1) / $group_size }]
-  set sinks [lsort -integer -index 1 $sinks]
-  for { set group 0 } { $group < $groups } { incr group } {
-    set first [expr { $group * $count / $groups }]
-    set last [expr { ($group + 1) * $count / $groups - 1 }]
-    set members [lrange $sinks $first $last]
+  set group 0
+  foreach members [bisect $sinks $group_size] {
     set sum_x 0
     set sum_y 0
     foreach member $members {
-      incr sum_x [lindex $member 1]
-      incr sum_y [lindex $member 2]
+      set sum_x [expr { $sum_x + [lindex $member 1] }]
+      set sum_y [expr { $sum_y + [lindex $member 2] }]
     }
-    set x [expr { $sum_x / [llength $members] }]
-    set y [expr { $sum_y / [llength $members] }]
+    set x [expr { int($sum_x / [llength $members]) }]
+    set y [expr { int($sum_y / [llength $members]) }]
     if { $group == 0 } {
       $gate setLocation $x $y
+      incr group
       continue
     }
     set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_clone$group"]
@@ -62,6 +76,7 @@ foreach gate [$block getInsts] {
     $clone setLocation $x $y
     $clone setPlacementStatus PLACED
     incr added
+    incr group
   }
   incr cloned
 }

@@ -2,19 +2,20 @@
 # clk: a trunk of BUFx12 along the strip at mid-height. From a root beside
 # the port, repeaters bring the clock to the centre, and a binary tree of
 # four levels spreads it to sixteen columns. Each column buffer drives a tap
-# in its north and in its south band, and each tap drives the leaf buffers
-# and clock gates of its band. pclk: a root beside its port and one tap
+# in each of the four bands of its column, and each tap drives the leaf
+# buffers and clock gates of its band. pclk: a root beside its port and one tap
 # beside its flops. Every net above the leaf level is routed on M6 and M7
 # alone (grt_pre.tcl); leaf nets use the signal layers.
 #
-# Runs after clock_gates.tcl has cloned the gates and cts_pre.tcl has taken
-# the SRAM clock pins off the net.
+# Runs after clock_gates.tcl has cloned the gates (and defined bisect) and
+# cts_pre.tcl has taken the SRAM clock pins off the net.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [[$db getTech] getDbUnitsPerMicron]
 
 set columns 16
-set leaf_limit 24
+set bands 4
+set leaf_limit 20
 set repeater_reach [expr { 90 * $dbu }]
 set macro_halo [expr { 2 * $dbu }]
 set trunk_master [$db findMaster BUFx12_ASAP7_75t_L]
@@ -35,6 +36,34 @@ foreach inst [$block getInsts] {
     lappend macro_boxes [list [expr { [$box xMin] - $macro_halo }] [expr { [$box yMin] - $macro_halo }] \
       [expr { [$box xMax] + $macro_halo }] [expr { [$box yMax] + $macro_halo }]]
   }
+}
+
+# SUPPLY PAIRS
+# The trunk buffers and taps draw the most current of all cells (up to 94 uA
+# at the workload), and the static drop at such a cell grows with its
+# distance along the rails to the nearest via stacks. They sit under an M9
+# pair, between the VDD and the VSS strap, where stacks of both nets are
+# within a micron.
+set ::pair_centres {}
+foreach swire [[$block findNet VDD] getSWires] {
+  foreach box [$swire getWires] {
+    if { ![$box isVia] && [[$box getTechLayer] getName] == "M9" && [$box getWireShapeType] == "STRIPE" } {
+      lappend ::pair_centres [expr { [$box xMax] + $dbu / 5 }]
+    }
+  }
+}
+if { $::pair_centres == {} } {
+  utl::error FLW 977 "No M9 VDD straps found for the trunk buffers"
+}
+
+proc pair_centre { x } {
+  set best [lindex $::pair_centres 0]
+  foreach centre $::pair_centres {
+    if { abs($centre - $x) < abs($best - $x) } {
+      set best $centre
+    }
+  }
+  return $best
 }
 
 # The nearest point to (x, y) in the core and outside every SRAM
@@ -64,6 +93,9 @@ proc free_point { x y } {
 
 # A buffer at (x, y) on input_net, with a new clock net on its output
 proc add_buffer { name master x y input_net } {
+  if { $master == $::trunk_master } {
+    set x [expr { [pair_centre $x] - [$master getWidth] / 2 }]
+  }
   lassign [free_point $x $y] x y
   set inst [odb::dbInst_create $::block $master $name]
   set net [odb::dbNet_create $::block "${name}_clk"]
@@ -95,21 +127,6 @@ proc centre { loads } {
   }
   set count [llength $loads]
   return [list [expr { $sum_x / $count }] [expr { $sum_y / $count }]]
-}
-
-# Loads {iterm x y} split at the median of their longer side until each
-# group has at most limit members
-proc bisect { loads limit } {
-  if { [llength $loads] <= $limit } {
-    return [list $loads]
-  }
-  set xs [lsort -real [lmap load $loads { lindex $load 1 }]]
-  set ys [lsort -real [lmap load $loads { lindex $load 2 }]]
-  set axis [expr { [lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2 }]
-  set sorted [lsort -real -index $axis $loads]
-  set half [expr { [llength $sorted] / 2 }]
-  return [concat [bisect [lrange $sorted 0 [expr { $half - 1 }]] $limit] \
-    [bisect [lrange $sorted $half end] $limit]]
 }
 
 # Register clock pins behind leaf buffers of at most leaf_limit flops;
@@ -166,7 +183,7 @@ proc add_root { name port_net x y } {
 # Clock gates take a drive strength for the flops behind them
 proc size_gate { gate } {
   set fanout [expr { [llength [[[$gate findITerm GCLK] getNet] getITerms]] - 1 }]
-  set strength [expr { $fanout <= 12 ? 2 : 3 }]
+  set strength [expr { $fanout <= 6 ? 2 : 4 }]
   set name [regsub {^ICGx[0-9]+} [[$gate getMaster] getName] "ICGx$strength"]
   set master [$::db findMaster $name]
   if { $master != "NULL" && $master != [$gate getMaster] } {
@@ -178,9 +195,11 @@ proc size_gate { gate } {
 set clk_net [[$block findBTerm clk] getNet]
 lassign [clock_loads $clk_net] flops gates
 set width [expr { $core_x1 - $core_x0 }]
+set height [expr { $core_y1 - $core_y0 }]
 proc region { load } {
   set column [expr { min($::columns - 1, max(0, int(([lindex $load 1] - $::core_x0) * $::columns / $::width))) }]
-  return [list $column [expr { [lindex $load 2] >= $::middle ? "n" : "s" }]]
+  set band [expr { min($::bands - 1, max(0, int(([lindex $load 2] - $::core_y0) * $::bands / $::height))) }]
+  return [list $column $band]
 }
 set region_flops [dict create]
 foreach load $flops {
@@ -189,7 +208,7 @@ foreach load $flops {
 set region_loads [dict create]
 dict for {key members} $region_flops {
   lassign $key column band
-  foreach leaf [add_leaves "${column}${band}" $members] {
+  foreach leaf [add_leaves "${column}_$band" $members] {
     dict lappend region_loads $key $leaf
   }
 }
@@ -203,14 +222,14 @@ foreach load $gates {
 set nodes [dict create]
 for { set column 0 } { $column < $columns } { incr column } {
   set taps {}
-  foreach band { n s } {
+  for { set band 0 } { $band < $bands } { incr band } {
     set key [list $column $band]
     if { ![dict exists $region_loads $key] } {
       continue
     }
     set loads [dict get $region_loads $key]
     lassign [centre $loads] x y
-    set net [add_buffer "clktap_${column}${band}" $trunk_master $x $y "NULL"]
+    set net [add_buffer "clktap_${column}_$band" $trunk_master $x $y "NULL"]
     lappend ::trunk_nets $net
     move_loads $loads $net
     set tap [lindex $::trunk_buffers end]

@@ -101,6 +101,45 @@ foreach entry $::sram_clock_pins {
 detailed_placement
 global_connect
 
+# REMOVAL AT THE RELEASE FLOPS IN SHIFT
+# In shift, test_mode hands rst_n and presetn straight to the release flops'
+# clears, and the shift constraints time them as inputs with no minimum delay
+# against clocks that reach the flops through the whole tree. The functional
+# constraints, with which the flow repairs, bound the resets by a maximum
+# delay alone, so repair cannot see this check. Sign-off found removal short
+# by up to 16 ps (runs 10, 11). Six BUFx2 ahead of each pair of clears add
+# about 90 ps at the slow corner and 50 ps at the fast one; recovery had more
+# than 1 ns to spare.
+set delay_master [$db findMaster BUFx2_ASAP7_75t_L]
+foreach reset { u_core_reset u_apb_reset } {
+  set clears {}
+  foreach inst [$block getInsts] {
+    if { [string match "${reset}.release_q*" [$inst getName]] && [$inst findITerm RESETN] != "NULL" } {
+      lappend clears [$inst findITerm RESETN]
+    }
+  }
+  if { [llength $clears] != 2 } {
+    utl::error FLW 973 "expected the two clears of ${reset}.release_q, found [llength $clears]"
+  }
+  set net [[lindex $clears 0] getNet]
+  lassign [[lindex $clears 0] getAvgXY] found x y
+  for { set stage 0 } { $stage < 6 } { incr stage } {
+    set buffer [odb::dbInst_create $block $delay_master ${reset}_release_delay$stage]
+    set output [odb::dbNet_create $block ${reset}_release_delay$stage]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation [expr { int($x) }] [expr { int($y) }]
+    $buffer setPlacementStatus PLACED
+    set net $output
+  }
+  foreach clear $clears {
+    $clear disconnect
+    $clear connect $net
+  }
+}
+detailed_placement
+global_connect
+
 # CONSTRAINTS AGAINST THE BUILT TREE
 # Port budgets count from the registers' mean arrival, so the constraints
 # are read again now. Scan enable and test mode stay free, so that repair
@@ -112,9 +151,8 @@ unset_case_analysis [get_ports test_mode]
 set_propagated_clock [all_clocks]
 
 # TIMING REPAIR AT BOTH CORNERS
-# Setup repair covers the worst tenth of the endpoints here, and global
-# routing repairs again with its own parasitics.
-set ::env(TNS_END_PERCENT) 10
+# Global routing repairs again with its own parasitics.
+source [file join [file dirname [info script]] repair_bounds.tcl]
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
