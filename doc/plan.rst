@@ -390,6 +390,14 @@ per pair channel in the reorder buffer), from which every layout run since
 run 06 is built. A later RTL change needs a reason from a report, a review
 finding or a failing test, and its run record gives that reason.
 
+Synthesis maps the RTL's unpacked arrays to flip-flops word by word before
+Yosys can widen them (flow/synth_memory.tcl). Left as memories, neighbouring
+words were joined into wide words (``u_fetch.tail_q`` became 4 words of 64
+bits), and the flip-flops were named by the wide word's index, a name that
+the RTL gives another bit. The sign-off comparison with the RTL pairs
+registers by name, so 1,632 of them could not be proved. The change keeps
+the logic and was made after freeze on that report (run 12).
+
 
 Clocks, resets and test
 =======================
@@ -426,6 +434,12 @@ has four stages:
 The core instance is ``u_core_reset`` on ``clk`` and the APB instance
 ``u_apb_reset`` on ``pclk``. What a reset of each domain does at the ports is
 given in the interface specification, section Resets.
+
+In shift, the pin reaches the release flops' clears with no minimum input
+delay, while their clock comes through the whole tree, so removal needs a
+delay on the pin's path. The flow puts six BUFx2 ahead of each pair of
+clears after the clock tree (about 90 ps at the slow corner and 50 ps at
+the fast one). Recovery has more than 1 ns to spare in both modes.
 
 Scan
 ----
@@ -472,8 +486,10 @@ macros' 14,555.5 um2 the core must hold 28,524.3 um2 at 52%, which is
 (4.5 h - 2.16) (h - 2.16) = 54,854 um2, which gives h = 111.73 um and a width
 of 502.79 um. Rounded to whole rows and sites, the core is
 500.63 x 109.62 um (406 rows, 54,879 um2, 52.0%) and the die
-502.79 x 111.78 um (56,202 um2, 4.498:1). The flow's outline step computes
-these figures from the netlist at every run.
+502.79 x 111.78 um (56,202 um2, 4.498:1). The flow's outline step holds
+these figures (9,271 sites by 406 rows) and only reports the utilization
+that a later netlist gives: the netlist that keeps the RTL's register names
+(section RTL freeze) has 13,948.7 um2 of cells, 51.9% of the core.
 
 Placement padding is not part of the utilization. Each padded cell costs
 2 x 0.054 x 0.270 = 0.029 um2 more, or 292 um2 (0.6% of the core) per 10,000
@@ -589,10 +605,11 @@ Clock tree
 - Trunk: a root buffer beside the pin, repeaters at most 90 um apart to the
   centre of the strip, and a binary tree of four levels from the centre to
   sixteen columns, all BUFx12 at mid-height (moved off the SRAMs where they
-  would fall on one). Each column buffer drives a tap buffer in its north
-  band and one in its south band, at the centre of the tap's loads.
+  would fall on one). Each column buffer drives a tap buffer in each of the
+  four bands of its column, at the centre of the tap's loads. Every buffer
+  of this level sits under an M9 supply pair (Power grid).
 - Leaves: the ungated registers of each band are split at the median of
-  their longer side until each group has at most 24, and each group gets a
+  their longer side until each group has at most 20, and each group gets a
   leaf buffer at its centre (BUFx4, or BUFx2 for 12 or fewer). The clock
   gates hang on the taps beside the leaf buffers, so a gated register is as
   many stages from the pin as an ungated one.
@@ -601,12 +618,15 @@ Clock tree
   take M6 and M7 alone. Leaf nets count as signals.
 - Every fourth M6 and M7 track is reserved by an obstruction, so the tree
   cannot touch one.
-- A clock gate that drives more than 24 flops is cloned before the tree is
-  built, once per group of at most 24 flops in x order, and each clone sits
-  at its group's centre. A clone then drives its flops directly, as a leaf
-  buffer does. One gate for a 256-bit register along the strip would need a
-  deep subtree of its own and would be clocked well ahead of the registers
-  that compute its enable.
+- A clock gate that drives more than 12 flops is cloned before the tree is
+  built, once per group of at most 12 flops split at the median of the
+  longer side, and each clone sits at its group's centre (ICGx4, or ICGx2
+  for 6 or fewer). A clone then drives its flops directly, as a leaf buffer
+  does. One gate for a 256-bit register along the strip would need a deep
+  subtree of its own and would be clocked well ahead of the registers that
+  compute its enable. Groups of 24 taken in x order spanned a whole band,
+  and their wires gave the flops up to 214 ps of clock slew at the typical
+  corner against the 60 ps allowed (run 11).
 - The eleven SRAM clock pins are taken off the clock net before the tree is
   built and joined to the register tree after it, rather than given a tree
   of their own.
@@ -631,22 +651,59 @@ Power grid
 ==========
 
 - Signals use M1 to M7 and power uses M8 and M9.
-- Standard-cell rails on M1 follow the rows. M8 straps run east to west and M9
-  straps north to south at a pitch of 40 um or less. Via stacks join the rails
-  to the mesh.
-- Each SRAM has M4 supply stripes, one of each net every 0.768 um. A macro
-  grid of straps over each SRAM joins them to the mesh.
-- The reserved tracks are blocked before the grid is built. A via stack is
-  placed only where its M6 and M7 pads clear them. With rails every 0.270 um
-  and reserved M6 tracks every 0.256 um, this leaves out stacks on about half
-  of the rails, and the IR estimate counts only the rest.
-- Static IR drop must stay within 2% per rail, which is 14 mV of the 0.7 V
-  typical supply, with 2.5 mW per SRAM (27.5 mW for all eleven) and the logic
-  at the workload run's activity. The estimate with M9 at a 40 um pitch is
-  about 11 mV, which the sign-off IR check on the routed block must confirm.
-- The 2% is counted from the block's M9 straps down to the cells. The drop
-  in the chip grid above them adds to it.
+- Standard-cell rails on M1 follow the rows. M9 straps run north to south
+  in pairs, VDD beside VSS (1.2 um each, 0.4 um apart), one pair every
+  5 um. M8 straps run east to west every 10.8 um.
+- Via stacks join the rails to the M9 straps: two stacks, 0.32 um apart,
+  where a rail crosses a strap of its net, so each rail has stacks of its
+  net every 5 um. Each stack is a staircase of single cuts from V1 to V8,
+  whose wires lie on tracks of their layers and whose M6 and M7 pieces use
+  free tracks only, with an M5 jog to the nearest free M6 track. The rail
+  via keeps its M1 inside the 18 nm rail, since the kit's VIA12 reaches
+  2 nm beyond it and left the cells' M1 pins a corner spacing that the
+  router could not clear (426 violations in run 11). Stacks of neighbouring
+  rails that reach the same M7 track keep two M6 tracks apart, and their M5
+  pieces either join or keep 0.1 um apart (the deck's cut and end-of-line
+  spacings).
+- Each SRAM has M4 supply stripes, one of each net every 0.768 um, and two
+  stacks climb from a stripe wherever it crosses a strap of its net.
+- The reserved tracks are blocked before the grid is built, and no stack
+  touches one.
+- The clock buffers above the leaf level draw the most current of all cells
+  (up to 94 uA each at the workload activity) and sit under a pair, between
+  the VDD and the VSS strap (Clock tree).
 
+Static IR drop must stay within 2% per rail, 14 mV of the 0.7 V supply.
+The sign-off check feeds each net from its M9 straps, so the drop lies in
+the stacks and the rails. A rail is 70 ohm/um, and a stack of single cuts
+is about 98 ohm (V1 to V3 17.2 ohm each, V4 and V5 11.8, V6 and V7 8.2, V8
+6.3), 49 ohm for the pair at a crossing. The budget for the worst cell is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Part
+     - Resistance
+     - Drop
+   * - Stacks at the nearest crossing (two in parallel)
+     - 49 ohm
+     - 4.6 mV at 94 uA
+   * - Rail from a clock buffer under a pair to the stacks (0.8 um)
+     - 56 ohm, 52 ohm with the far side
+     - 4.9 mV at 94 uA
+   * - Other cells on the same rail and stacks
+     - --
+     - 1 to 2 mV
+   * - Total
+     - --
+     - about 11 mV (1.6%)
+
+With one pair every 10 um, a rail end beside an SRAM lay up to 7 um from
+its stacks, and a clock buffer there dropped 52 mV (7.4%, run 11). The
+estimate of the 5 um grid on the run 11 placement, with the clock buffers
+moved under pairs, is 11.2 mV on VDD and 10.2 mV on VSS (1.6% and 1.5%);
+pairs every 10 um with three stacks at a crossing gave 3.2% and 3.8%.
 
 Manufacturability rules
 =======================
@@ -661,8 +718,13 @@ it, so the stock DRC and LVS decks apply.
    * - Rule
      - How we meet it
    * - Clock trunks above the leaf level only on M6 and M7
-     - The project's own tree has 63 nets above the leaf level, and the
-       global router gives them M6 and M7 alone (see Clock tree). The rule
+     - The project's own tree has about 90 nets above the leaf level, and
+       the global router gives them M6 and M7 alone (see Clock tree). The
+       detailed router takes those layers as a guide only, so these nets are
+       routed first and alone, with M2 to M5 blocked everywhere but within
+       0.8 um of their pins, and are held as special wires while the other
+       nets are routed; then they get their routed wires back
+       (flow/trunk_hold.tcl). The ECO holds them the same way. The rule
        report judges the routed wires on the final database.
    * - One site of padding on each side of scan flops, clock gates and cells
        with five or more signal pins

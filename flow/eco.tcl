@@ -16,7 +16,18 @@ set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 source [file join [file dirname [info script]] rules.tcl]
+source [file join [file dirname [info script]] trunk_hold.tcl]
 set block [ord::get_db_block]
+
+# The clock trunks keep their cells and wires (trunk_hold.tcl)
+foreach net [trunk_nets] {
+  set_dont_touch [get_nets [$net getName]]
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set_dont_touch [get_cells [[$iterm getInst] getName]]
+    }
+  }
+}
 
 # PINS BEFORE THE EDITS
 # A net whose pins change or move loses its wires, so that the incremental
@@ -48,28 +59,6 @@ repair_design -verbose
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 2000 -verbose
 repair_timing -hold -hold_margin 10 -max_passes 2000 -verbose
 
-# REMOVAL AT THE APB RESET RELEASE FLOPS IN SHIFT
-# In shift, test_mode hands presetn straight to the release flops' clears,
-# and the shift constraints time it as an input with no minimum delay
-# against pclk, which reaches the flops about 125 ps late at the slow
-# corner. The sign-off run found removal short by up to 16 ps there. The
-# flow's constraints are the functional ones, where presetn is bounded by
-# a maximum delay alone, so repair cannot see this check: three BUFx2 ahead
-# of the two clears add the delay. Recovery has the 10 ns bound of the
-# constraints.
-set clears {}
-foreach pin [get_pins -hierarchical */RESETN] {
-  if { [string match "u_apb_reset.release_q*" [get_full_name $pin]] } {
-    lappend clears $pin
-  }
-}
-if { [llength $clears] != 2 } {
-  utl::error FLW 982 "ECO: expected the two clears of u_apb_reset.release_q, found [llength $clears]"
-}
-for { set stage 0 } { $stage < 3 } { incr stage } {
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets -of_objects [lindex $clears 0]] \
-    -load_pins $clears -buffer_name eco_apb_release_delay$stage -net_name eco_apb_release_delay$stage
-}
 detailed_placement
 global_connect
 
@@ -105,10 +94,10 @@ global_route -end_incremental
 
 # DETAILED ROUTING OF THE CHANGED NETS
 # The router also works on the violations that the routed database still
-# has. From scratch it came down to 372 by its eleventh iteration, all of
-# them M1 spacings between a signal and VDD or VSS, and was no longer
-# gaining (run 10), so this route stops after iteration 6.
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 6 -verbose 1
+# has, and runs to its own end.
+hold_trunks
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+release_trunks
 filler_placement $::env(FILL_CELLS)
 global_connect
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

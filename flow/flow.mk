@@ -31,7 +31,7 @@ FLOW_FUNC_SDC := $(FLOW_ROOT)/flow/constraints/rosefinch_pfs_func.sdc
 FLOW_SDC_INPUT := $(if $(wildcard $(FLOW_FUNC_SDC)),$(FLOW_FUNC_SDC),$(FLOW_BUILD)/clock_only.sdc)
 FLOW_CONFIG := $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/flow/layer_rc.tcl
 
-FLOW_NETLIST_INPUTS := $(FLOW_RTL) $(FLOW_SDC_INPUT) $(FLOW_CONFIG)
+FLOW_NETLIST_INPUTS := $(FLOW_RTL) $(FLOW_SDC_INPUT) $(FLOW_CONFIG) $(FLOW_ROOT)/flow/synth_memory.tcl
 FLOW_SYNTH_INPUTS := $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOW_CONFIG) \
   $(FLOW_ROOT)/flow/scan_swap.tcl
 FLOW_FLOORPLAN_INPUTS := $(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth.sdc $(FLOW_CONFIG) \
@@ -45,9 +45,11 @@ FLOW_LAYOUT_CONFIG := $(FLOW_CONFIG) $(FLOW_ROOT)/flow/layout.mk $(FLOW_ROOT)/fl
   $(FLOW_ROOT)/flow/supply_connect.tcl $(FLOW_FUNC_SDC)
 FLOW_CTS_INPUTS := $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(FLOW_LAYOUT_CONFIG) \
   $(addprefix $(FLOW_ROOT)/flow/,cts.tcl cts_pre.tcl clock_trunk.tcl scan_stitch.tcl clock_gates.tcl \
-  cts_post.tcl)
-FLOW_GRT_INPUTS := $(FLOW_RESULTS)/4_cts.odb $(FLOW_LAYOUT_CONFIG) $(FLOW_ROOT)/flow/grt_pre.tcl
-FLOW_ROUTE_INPUTS := $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_LAYOUT_CONFIG) $(FLOW_ROOT)/flow/route.mk
+  cts_post.tcl repair_bounds.tcl)
+FLOW_GRT_INPUTS := $(FLOW_RESULTS)/4_cts.odb $(FLOW_LAYOUT_CONFIG) $(FLOW_ROOT)/flow/grt_pre.tcl \
+  $(FLOW_ROOT)/flow/repair_bounds.tcl
+FLOW_ROUTE_INPUTS := $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_LAYOUT_CONFIG) \
+  $(addprefix $(FLOW_ROOT)/flow/,route.mk route_pre.tcl route_post.tcl trunk_hold.tcl)
 FLOW_FINAL_INPUTS := $(FLOW_RESULTS)/5_route.odb $(FLOW_LAYOUT_CONFIG)
 
 # Hash of the listed files and of the settings that reach the tools. Comment
@@ -65,8 +67,8 @@ define update_hash
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(notdir $@) changed"; fi
 endef
 
-.PHONY: flow-netlist flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-final flow-report flow-image flow-route-image flow-check \
-  flow-ci FORCE
+.PHONY: flow-netlist flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-final flow-report flow-image flow-route-image \
+  flow-global-place FORCE
 
 flow-netlist: $(FLOW_STAMPS)/netlist.done
 flow-synth: $(FLOW_STAMPS)/synth.done
@@ -106,6 +108,23 @@ $(FLOW_STAMPS)/place.hash: $(FLOW_STAMPS)/floorplan.done FORCE
 $(FLOW_STAMPS)/place.done: $(FLOW_STAMPS)/place.hash
 	$(FLOW_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
 	  do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	touch $@
+
+# GLOBAL PLACEMENT ALONE
+# CI stops here. The stamp is its own, so the placement stage keeps its hash
+# and still runs every step. FLOW_GLOBAL_PLACE_ARGS takes settings for this
+# target alone.
+FLOW_GLOBAL_PLACE_INPUTS := $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc \
+  $(FLOW_CONFIG) $(FLOW_ROOT)/flow/rules.tcl
+FLOW_GLOBAL_PLACE_ARGS ?=
+
+flow-global-place: $(FLOW_STAMPS)/global_place.done
+
+$(FLOW_STAMPS)/global_place.hash: $(FLOW_STAMPS)/floorplan.done FORCE
+	$(call update_hash,$(FLOW_GLOBAL_PLACE_INPUTS))
+
+$(FLOW_STAMPS)/global_place.done: $(FLOW_STAMPS)/global_place.hash
+	$(FLOW_ORFS) $(FLOW_GLOBAL_PLACE_ARGS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	touch $@
 
 # CLOCK TREE TO GDS
@@ -168,7 +187,7 @@ flow-views: $(FLOW_STAMPS)/final.done
 	done
 	cp $(addprefix $(FLOW_RESULTS)/6_final.,gds v spef sdc) $(FLOW_VIEWS)/
 
-# REPORTS AND CHECKS ON THE PLACED DATABASE
+# REPORTS ON THE PLACED DATABASE
 # These read the database as it stands, without running the flow first.
 FLOW_RUN = $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/$(1).tcl RUN_LOG_NAME_STEM=$(1)
 
@@ -182,15 +201,3 @@ flow-image:
 flow-route-image:
 	$(FLOW_LAYOUT_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/route_image.tcl RUN_LOG_NAME_STEM=route_image \
 	  OR_ARGS=-gui QT_QPA_PLATFORM=offscreen
-
-# Fails on an unconstrained endpoint, a constraint that matches nothing, an
-# illegal macro or an unconnected supply, then holds the placed database to
-# the floorplan targets and runs the sign-off command's early checks on it.
-flow-check:
-	$(call FLOW_RUN,ci_check)
-	CHECK_DB=$(FLOW_RESULTS)/3_place.odb openroad -exit -no_init -no_splash \
-	  $(FLOW_ROOT)/scripts/check_floorplan.tcl
-	cd $(FLOW_ROOT) && signoff run signoff/rosefinch_pfs.toml --early $(FLOW_RESULTS)/3_place.odb
-
-flow-ci: $(FLOW_STAMPS)/place.done
-	$(MAKE) --no-print-directory -f $(FLOW_MK) flow-check

@@ -14,14 +14,4 @@ set_global_routing_layer_adjustment M3 0.4
 set_global_routing_layer_adjustment M4-M5 0.3
 set_global_routing_layer_adjustment M6-M7 0.1
 
-# REPAIR BOUNDS
-# Setup repair covers the worst tenth of the endpoints. Hold repair on
-# global-route parasitics once stalled at -12 ps on one scan input for over
-# 600 iterations, so every repair pass is bounded.
-set ::env(TNS_END_PERCENT) 10
-if { [info commands flow_repair_timing_helper] == "" } {
-  rename repair_timing_helper flow_repair_timing_helper
-  proc repair_timing_helper { args } {
-    flow_repair_timing_helper {*}$args -max_iterations 2000
-  }
-}
+source [file join [file dirname [info script]] repair_bounds.tcl]

@@ -2,11 +2,12 @@
 # adds them to layout.mk, so a change here reruns no earlier stage.
 include $(dir $(lastword $(MAKEFILE_LIST)))layout.mk
 
-# This pass stops detailed routing after its second iteration (end
-# iteration 1: 30 minutes on 13 threads) and leaves antenna repair out, so
-# that a whole sign-off run reads a routed layout and counts the violations
-# left. The router left 30,554 after its first iteration and 3,451 after the
-# second, most of them end-of-line keep-outs on M2 (run 10). The next pass
-# lifts both limits.
-export DETAILED_ROUTE_END_ITERATION = 1
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# Detailed routing runs to the router's own end, and up to five rounds of
+# antenna repair follow it. The kit's technology file carries no antenna
+# rules, so the repair finds nothing to do.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# The clock trunks are routed alone first and held while the other nets are
+# routed (trunk_hold.tcl).
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_pre.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_post.tcl

@@ -22,3 +22,8 @@ foreach library [[ord::get_db] getLibs] {
 }
 set_placement_padding -masters $padded -left 1 -right 1
 utl::info FLW 940 "Placement padding of one site on [llength $padded] masters"
+
+# The detailed placer's improver honours no padding: at 96,635 cells it left
+# one padding and one edge spacing violation, and the placement check then
+# stopped the stage (run 12). The improver is left out.
+set ::env(ENABLE_DPO) 0

@@ -1,0 +1,12 @@
+# REPAIR BOUNDS
+# Setup repair covers the worst tenth of the endpoints. Hold repair once
+# stalled at -12 ps on one scan input for over 600 iterations at global
+# routing, and after the tree at -41 ps on another for over 5,000 (run 12),
+# so every repair is bounded. Both bounds reach setup and hold repair.
+set ::env(TNS_END_PERCENT) 10
+if { [info commands flow_repair_timing_helper] == "" } {
+  rename repair_timing_helper flow_repair_timing_helper
+  proc repair_timing_helper { args } {
+    flow_repair_timing_helper {*}$args -max_iterations 2000 -max_passes 1000
+  }
+}
