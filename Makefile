@@ -3,11 +3,66 @@ CONFIG := signoff/rosefinch_pfs.toml
 
 include flow/flow.mk
 
-.PHONY: ci bench mutants coverage model xcheck xcheck-fault check-faults channel-count signoff \
-  own-checks own-check-faults scan-shift layout-report rule-report views
+.PHONY: ci ci-function ci-xcheck ci-scan-faults ci-floorplan ci-global-place ci-constraints \
+  ci-targets ci-early ci-constraint-faults ci-target-faults bench mutants coverage model xcheck \
+  xcheck-fault channel-count signoff own-checks own-check-faults scan-shift layout-report \
+  rule-report views
 
 # CI SUITE
-ci: bench xcheck xcheck-fault flow-ci check-faults
+# CI has NUM_CORES threads (8) and runs in three stages: the testbench and the
+# simulations beside the flow up to the floorplan, then global placement alone,
+# then the checks on the globally placed database. The thread counts of the
+# jobs in one stage add up to at most 8. A stage starts when every job of the
+# stage before has passed, and each job logs to build/ci.
+CI_LOGS := $(FLOW_ROOT)/build/ci
+CI_DB := $(FLOW_RESULTS)/3_3_place_gp.odb
+
+ci:
+	rm -rf $(CI_LOGS)
+	scripts/ci_stage.sh $(CI_LOGS) ci-function ci-xcheck ci-scan-faults ci-floorplan
+	scripts/ci_stage.sh $(CI_LOGS) ci-global-place
+	scripts/ci_stage.sh $(CI_LOGS) ci-constraints ci-targets ci-early ci-constraint-faults \
+	  ci-target-faults
+
+# FIRST STAGE
+ci-function:
+	signoff run $(CONFIG) -j 4 --only lock,design,bench,coverage
+
+ci-xcheck: xcheck xcheck-fault
+
+ci-scan-faults:
+	tests/scan_shift_bad_input.sh tests/cases/scan_small_netlist.v
+
+ci-floorplan:
+	$(MAKE) --no-print-directory flow-floorplan NUM_CORES=2
+
+# SECOND STAGE
+# CI places without the timing-driven and routability modes. They took 15
+# of the 17 minutes of global placement and serve placement quality, which
+# CI does not judge. The layout flow's placement stage keeps them, and
+# CI_GLOBAL_PLACE_ARGS= places as it does.
+CI_GLOBAL_PLACE_ARGS ?= GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
+
+ci-global-place:
+	$(MAKE) --no-print-directory flow-global-place FLOW_GLOBAL_PLACE_ARGS='$(CI_GLOBAL_PLACE_ARGS)'
+
+# CHECKS ON THE GLOBALLY PLACED DATABASE
+# These read the database as it stands, without running the flow first.
+ci-constraints:
+	$(call FLOW_RUN,ci_check) NUM_CORES=1
+
+ci-targets:
+	CHECK_DB=$(CI_DB) openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+
+ci-early:
+	signoff run $(CONFIG) -j 4 --early $(CI_DB)
+
+# The constraint and target checks must each fail on their bad inputs
+ci-constraint-faults:
+	sh tests/ci_check_bad_input.sh $(CI_DB)
+
+ci-target-faults:
+	sh tests/check_floorplan_bad_input.sh $(CI_DB)
 
 # FUNCTION
 bench:
@@ -31,14 +86,6 @@ xcheck-fault:
 
 channel-count:
 	scripts/channel_count_check
-
-# LAYOUT CHECKS BEFORE ROUTING
-# The CI, floorplan and scan shift checks must each fail on their bad inputs.
-# The scan shift check runs here on a small netlist of its own.
-check-faults: flow-place
-	sh tests/ci_check_bad_input.sh
-	sh tests/check_floorplan_bad_input.sh
-	tests/scan_shift_bad_input.sh tests/cases/scan_small_netlist.v
 
 # OWN CHECKS ON THE FINAL DATABASE
 # What the sign-off command does not measure: scan shift through every chain,

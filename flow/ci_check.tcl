@@ -1,6 +1,6 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/3_place.odb
+read_db $::env(RESULTS_DIR)/3_3_place_gp.odb
 set failures 0
 
 proc fail { message } {
@@ -85,11 +85,14 @@ foreach inst $macros {
     }
   }
 }
-if { [catch { check_placement -verbose } message] } {
-  fail "check_placement: $message"
-}
 
 # SUPPLY CONNECTIONS
+# The buffers of global placement join the supply nets only when the flow
+# applies the grid's connections again after detailed placement
+# (supply_connect.tcl), so the check applies them first. The cells are not
+# on their rows yet, so the grid check covers the grid and its fixed
+# instances alone (-floorplanning).
+global_connect
 set floating 0
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
@@ -110,7 +113,7 @@ if { $floating > 0 } {
   fail "$floating supply pins unconnected"
 }
 foreach net { VDD VSS } {
-  if { [catch { check_power_grid -net $net -error_file $::env(REPORTS_DIR)/ci_grid_$net.rpt } message] } {
+  if { [catch { check_power_grid -net $net -floorplanning -error_file $::env(REPORTS_DIR)/ci_grid_$net.rpt } message] } {
     fail "check_power_grid $net: $message"
   }
 }

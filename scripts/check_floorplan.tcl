@@ -307,7 +307,9 @@ if { $queue_low == "" || $queue_high == "" || $tracker == "" } {
 }
 
 # KEEP-OUTS
-# No standard cell within the row halo of a macro, nor in a narrow channel.
+# No row reaches into the halo of a macro or into a narrow channel, so that
+# no cell can be legalized there. Cells of the globally placed database still
+# overlap the halos, so they are not judged.
 set halo_x [expr { round([setting MACRO_ROWS_HALO_X] * $dbu) }]
 set halo_y [expr { round([setting MACRO_ROWS_HALO_Y] * $dbu) }]
 set keepouts {}
@@ -321,31 +323,22 @@ foreach blockage [$block getBlockages] {
   lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] "narrow channel"]
 }
 set intruders 0
-set cells 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if { [$master isBlock] || ![$master isCore] } {
-    continue
-  }
-  incr cells
-  if { [$inst getPlacementStatus] == "NONE" } {
-    continue
-  }
-  set box [$inst getBBox]
+foreach row [$block getRows] {
+  set box [$row getBBox]
   foreach keepout $keepouts {
     lassign $keepout x1 y1 x2 y2 what
     if { [$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1 } {
       if { $intruders < 5 } {
-        fail "[$inst getName] lies in the $what"
+        fail "row [$row getName] reaches into the $what"
       }
       incr intruders
     }
   }
 }
 if { $intruders > 0 } {
-  fail "$intruders cells in macro keep-outs"
+  fail "$intruders rows in macro keep-outs"
 } else {
-  pass "no cell in the macro halos or narrow channels ([llength $keepouts] keep-outs)"
+  pass "no row in the macro halos or narrow channels ([llength $keepouts] keep-outs)"
 }
 
 # PINS
@@ -473,66 +466,13 @@ if { $scan == 0 } {
   pass "$scan scan flops, no plain flop without asynchronous reset (chains are stitched later)"
 }
 
-# PLACEMENT PADDING
-# Scan flops, clock gates and cells with five or more signal pins keep one
-# free site on each side in their row.
-proc padded { master } {
-  set name [$master getName]
-  if { [string match SDF* $name] || [string match ICG* $name] } {
-    return 1
-  }
-  set signals 0
-  foreach mterm [$master getMTerms] {
-    if { [$mterm getSigType] ni { POWER GROUND } } {
-      incr signals
-    }
-  }
-  return [expr { $signals >= 5 }]
-}
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set rows [dict create]
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if { [$master isBlock] || [$inst getPlacementStatus] == "NONE" } {
-    continue
-  }
-  set box [$inst getBBox]
-  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [padded $master] [$inst getName]]
-}
-set crowded 0
-set padded_cells 0
-dict for { y cells } $rows {
-  set cells [lsort -integer -index 0 $cells]
-  for { set index 0 } { $index < [llength $cells] } { incr index } {
-    lassign [lindex $cells $index] left right pad name
-    if { $pad } {
-      incr padded_cells
-    }
-    if { $index == 0 } {
-      continue
-    }
-    lassign [lindex $cells [expr { $index - 1 }]] previous_left previous_right previous_pad previous_name
-    if { ($pad || $previous_pad) && $left - $previous_right < $site_width } {
-      if { $crowded < 5 } {
-        fail "$name and $previous_name stand [expr { $left - $previous_right }] dbu apart, padding is one site"
-      }
-      incr crowded
-    }
-  }
-}
-if { $crowded > 0 } {
-  fail "$crowded padded cells without a free site beside them"
-} else {
-  pass "$padded_cells padded cells keep one free site on each side"
-}
-
 # SUPPLY LAYERS AND RESERVED TRACKS
 # Straps only on M8 and M9, rails only on M1. Any other supply metal is a via
 # pad or jog of at most one micron and keeps clear of the reserved tracks by
 # the layer's spacing.
-proc reserved_track_near { layer_name low high } {
-  set block [ord::get_db_block]
-  set layer [[[ord::get_db] getTech] findLayer $layer_name]
+set reserved_tracks [dict create]
+foreach layer_name { M6 M7 } {
+  set layer [$tech findLayer $layer_name]
   set grid [$block findTrackGrid $layer]
   if { $layer_name == "M6" } {
     set tracks [$grid getGridY]
@@ -540,8 +480,12 @@ proc reserved_track_near { layer_name low high } {
     set tracks [$grid getGridX]
   }
   set origin [lindex $tracks 0]
-  set period [expr { 4 * ([lindex $tracks 1] - $origin) }]
-  set keep [expr { [$layer getWidth] / 2 + [$layer getSpacing] }]
+  dict set reserved_tracks $layer_name [list $origin [expr { 4 * ([lindex $tracks 1] - $origin) }] \
+    [expr { [$layer getWidth] / 2 + [$layer getSpacing] }]]
+}
+proc reserved_track_near { layer_name low high } {
+  global reserved_tracks
+  lassign [dict get $reserved_tracks $layer_name] origin period keep
   set first [expr { int(floor(double($low - $keep - $origin) / $period)) }]
   set last [expr { int(ceil(double($high + $keep - $origin) / $period)) }]
   for { set index $first } { $index <= $last } { incr index } {

@@ -1,7 +1,7 @@
 #!/bin/sh
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
-placed=${1:-$root/build/flow/results/asap7/rosefinch_pfs/base/3_place.odb}
+placed=${1:-$root/build/flow/results/asap7/rosefinch_pfs/base/3_3_place_gp.odb}
 floorplan=$(dirname "$placed")/2_1_floorplan.odb
 work=$root/build/flow/tests
 mkdir -p "$work"
@@ -21,7 +21,8 @@ else
 fi
 
 for case in moved_pin:'pin noc_rsp_data\[100\] on the west edge' \
-            turned_macro:'bank 3 has its pins on the east edge'; do
+            turned_macro:'bank 3 has its pins on the east edge' \
+            row_in_halo:'row halo_case reaches into the halo of'; do
   name=${case%%:*}
   expected=${case#*:}
   CASE_INPUT=$placed CASE_OUTPUT=$work/$name.odb \
