@@ -26,7 +26,7 @@ ci:
 
 # FIRST STAGE
 ci-function:
-	signoff run $(CONFIG) -j 4 --only lock,design,bench,coverage
+	signoff run $(CONFIG) -j 4 --only lock,design,bench,coverage,mutants
 
 ci-xcheck: xcheck xcheck-fault
 
