@@ -124,11 +124,47 @@ The test command, which CI runs from a clean checkout:
 
     make ci
 
-It runs the testbench through `signoff run --only lock,design,bench`, the four-state reset
-simulation and its bad-input case, the flow through placement with its constraint and supply
-checks, `signoff run --early` on the placed database, the floorplan and scan target check, and
-the bad-input cases of the CI, floorplan and scan shift checks.
+CI takes the flow through global placement and runs in three stages on `NUM_CORES` threads,
+which the runner sets to 8. The jobs of a stage run side by side, and their thread counts add
+up to at most 8. A stage starts when every job of the stage before has passed. Each job writes
+its log to `build/ci/`, and CI fails when any job fails.
 
+| stage | job | what it runs | threads |
+|---|---|---|---|
+| 1 | `ci-function` | `signoff run --only lock,design,bench,coverage,mutants` | 4 |
+| 1 | `ci-xcheck` | the four-state reset simulation and its bad input | 1 |
+| 1 | `ci-scan-faults` | the scan shift check on the broken copies of its own small netlist | 1 |
+| 1 | `ci-floorplan` | the flow from synthesis to the floorplan | 2 |
+| 2 | `ci-global-place` | the flow's global placement (`make flow-global-place`) | 8 |
+| 3 | `ci-constraints` | constraints that match nothing, unconstrained endpoints, macros and supplies | 1 |
+| 3 | `ci-targets` | the floorplan and scan targets | 1 |
+| 3 | `ci-early` | `signoff run --early` | 4 |
+| 3 | `ci-constraint-faults`, `ci-target-faults` | the bad inputs of those two checks | 1 each |
+
+CI places without the placer's timing-driven and routability modes, which took 15 of the 17
+minutes of global placement and serve placement quality, which CI does not judge. The layout
+flow keeps them. The third stage reads the globally placed database (`3_3_place_gp.odb`),
+whose cells are not yet legal. The checks differ from those on a legal placement as follows:
+
+- Before it looks for unconnected supply pins, the constraint check applies the grid's global
+  connections, as the flow does after detailed placement, because the buffers of global
+  placement have none yet. Its grid check covers the grid and the fixed instances alone.
+- The target check holds the rows, not the cells, clear of the macro halos and narrow channels.
+- The legality of every cell and the one-site padding are left to `make signoff`, where the
+  sign-off check `placement` and the rule report judge them on the final database.
+
+`signoff` fails a job only with SIGNOFF FAIL or ERROR, so a row of the pending list shows as
+open and CI passes.
+
+From a clean clone at commit aeb36ba, CI took 14 minutes on 8 threads, against an aim of 20,
+while the layout flow ran beside it on 8 more:
+
+| stage | longest job | minutes |
+|---|---|---|
+| 1 | `ci-function` (mutants 9.1, with bench and coverage beside them) | 9.1 |
+| 2 | `ci-global-place` | 1.8 |
+| 3 | `ci-early` | 3.2 |
+| all | | 14.1 |
 Other targets:
 
 | target | what it does |
