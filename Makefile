@@ -6,7 +6,7 @@ include flow/flow.mk
 .PHONY: ci ci-function ci-xcheck ci-scan-faults ci-floorplan ci-global-place ci-constraints \
   ci-targets ci-early ci-constraint-faults ci-target-faults bench mutants coverage model xcheck \
   xcheck-fault channel-count signoff own-checks own-check-faults scan-shift layout-report \
-  rule-report views
+  rule-report views views-faults
 
 # CI SUITE
 # CI has NUM_CORES threads (8) and runs in three stages: the testbench and the
@@ -127,5 +127,18 @@ signoff: flow-final
 	exit $$status
 
 # HAND-OFF VIEWS
-# GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF and SDC
+# GDS, LEF, Liberty at the slow and fast corners, netlist, scan DEF, SPEF and
+# the SDC of each mode, then their check against the final database, the
+# netlist and the port timing that the last whole sign-off run wrote for the
+# functional mode at SS.
+VIEWS_PORT_TIMING := $(FLOW_ROOT)/build/signoff/rosefinch_pfs/timing/func/SS/sta.tsv
+
 views: flow-views
+	mkdir -p $(FINAL_REPORTS)
+	set -o pipefail; VIEWS_DIR=$(FLOW_VIEWS) VIEWS_DB=$(FLOW_RESULTS)/6_final.odb \
+	  VIEWS_PORT_TIMING=$(VIEWS_PORT_TIMING) openroad -python -exit -no_init -no_splash scripts/check_views.py \
+	  | tee $(FINAL_REPORTS)/views_check.log
+
+# The views check must fail on each of its bad inputs
+views-faults:
+	tests/views_bad_input.sh $(FLOW_VIEWS) $(FLOW_RESULTS)/6_final.odb $(VIEWS_PORT_TIMING)

@@ -9,7 +9,7 @@ the APB, clocks and scan on its west end. The hand-off views are the GDS, the
 LEF abstract, Liberty models, the netlist, SPEF and the SDC, all built by the
 repository's Makefile.
 
-The outline is about 456.8 x 101.5 um (4.5:1). It is fixed at RTL freeze, and
+The outline is 502.79 x 111.78 um (4.5:1). It is fixed at RTL freeze, and
 the LEF abstract gives the exact figure. The ports and their protocols are
 specified in the interface specification.
 
@@ -183,10 +183,12 @@ below. The LEF abstract holds the final positions.
    * - South
      - 332
      - From west to east: ``noc_req_valid``, ``noc_req_ready``,
-       ``noc_req_flit[0]`` to ``[63]``, ``noc_rsp_valid``,
-       ``noc_rsp_credit``, ``noc_rsp_tag[0]`` to ``[7]``, all within the west
-       110 um. Then ``noc_rsp_data[0]`` to ``[255]`` over the remaining
-       length.
+       ``noc_req_flit[0]`` to ``[63]``, ``noc_rsp_credit``,
+       ``noc_rsp_tag[0]`` to ``[7]``, all west of the reorder buffer row.
+       Then ``noc_rsp_data[0]`` to ``[127]``, ``noc_rsp_valid`` and
+       ``noc_rsp_data[128]`` to ``[255]`` over the row. The valid pin sits
+       in the middle of the bus because it enables the clock gates of the
+       response data register along the whole row.
    * - North
      - 443
      - From west to east: semaphore port 0, 1, 2 and 3, each as
@@ -194,7 +196,7 @@ below. The LEF abstract holds the final positions.
        ``sem_req_value``, ``sem_rsp_valid``, ``sem_rsp_ok``,
        ``sem_rsp_value`` (the port's own bits, from the lowest up). Then
        ``lmem_wr_valid``, ``lmem_wr_ready``, ``lmem_wr_addr[0]`` to ``[12]``,
-       all within the west 110 um. Then ``lmem_wr_data[0]`` to ``[255]``
+       all west of the reorder buffer row. Then ``lmem_wr_data[0]`` to ``[255]``
        over the remaining length.
 
 The two 256-bit buses run in the same bit order above and below the reorder
@@ -254,3 +256,100 @@ Power
   what remains of its total budget.
 - The power at the workload's activity is given by the sign-off power check
   and kept in the run records.
+
+
+Hand-off views
+==============
+
+``make views`` writes the views from the final database into build/views
+and then checks them. Each corner's Liberty comes from an openroad session
+of its own, because with both corners loaded the timing model takes the
+slow corner's clock-to-output for the fast one too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - View
+     - File
+     - Content
+   * - Layout
+     - ``rosefinch_pfs.gds``
+     - The routed block
+   * - LEF abstract
+     - ``rosefinch_pfs.lef``
+     - Outline, signal pins with their layers, the VDD and VSS straps on
+       M9, and an obstruction over every layer that the block uses. On M6
+       and M7 the obstructions are strips that leave every reserved track
+       open.
+   * - Liberty
+     - ``rosefinch_pfs_SS.lib``, ``rosefinch_pfs_FF.lib``
+     - Timing models in functional mode at SS (0.63 V, 100 C) and FF
+       (0.77 V, 0 C)
+   * - Netlist
+     - ``rosefinch_pfs.v``
+     - The final netlist without physical-only cells
+   * - Scan DEF
+     - ``rosefinch_pfs_scan.def``
+     - The 16 chains in their stitched order, each one ordered segment from
+       ``scan_in[i]`` to ``scan_out[i]``
+   * - Parasitics
+     - ``rosefinch_pfs.spef``
+     - Extracted from the final layout. The kit has one set of RC rules, so
+       it serves both corners.
+   * - Constraints
+     - ``rosefinch_pfs_func.sdc``, ``rosefinch_pfs_shift.sdc``
+     - The block's constraints in functional and in scan shift mode. They
+       take the port budgets' reference register from the sign-off
+       command's SDC procedures (``at_mean_arrival``), so they are read
+       where that command is installed.
+
+The Liberty models hold ``scan_en`` and ``test_mode`` low. They are written
+without the ports' driving cells and loads, and without OCV derates, so the
+chip times its own drivers, loads and derates on them. Every arc counts from
+its clock pin and so includes the block's insertion delay. The clock pins
+also carry that insertion delay as clock tree path arcs, for the chip's
+clock tree to balance against. VDD and VSS are power pins (``pg_pin``) and
+not signal pins.
+
+Checks
+------
+
+The views check fails when a comparison fails, or when an input is missing
+or has a line that it cannot read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 56
+
+   * - View
+     - Against
+     - Rule
+   * - LEF
+     - Final database
+     - Same outline. Every pin with the same direction, edge and shapes.
+       No obstruction within 0.048 um (half a wire and the spacing) of a
+       reserved track's centre line, and every other M6 and M7 track
+       obstructed over the whole die.
+   * - Liberty, both corners
+     - Netlist
+     - Library name, nominal voltage and temperature of its corner. Pin
+       names and directions equal to the netlist's ports.
+   * - Liberty SS
+     - Last whole sign-off run, functional mode at SS
+     - Clock tree path arcs within 60 ps of the lowest and the highest
+       register latency. Every setup, hold and clock-to-output arc of a
+       port within 60 ps of the figure from sign-off's slack at that port.
+
+Sign-off times with 5% OCV derates and a BUFx2 on every input, clocks
+included. Its figure is therefore taken back to the model's terms: the
+arc follows from the slack, the port delay, the uncertainty and the
+latencies of the reference and capture registers, the SDC's derate
+factors are undone, and the delay of the BUFx2 into the pin capacitance and
+the port load, from the kit's SS library, is taken out.
+
+``make views-faults`` shows the check failing on edited copies of the
+views: a pin moved to another edge, M7 obstructed over the die, an outline
+one row lower, a Liberty pin missing or turned around, a line that is no
+Liberty, the FF model under the SS name, and a missing sign-off report.
+Both targets fail until a whole sign-off run has written its port timing.

@@ -177,15 +177,22 @@ flow-eco: $(FLOW_STAMPS)/final.done
 	$(FLOW_LAYOUT_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 # HAND-OFF VIEWS
+# Each corner's Liberty is written in a session of its own, and the slow
+# corner's session also writes the netlist, the LEF and the scan DEF. The kit
+# has one set of RC rules, so one SPEF serves both corners.
 FLOW_VIEWS := $(FLOW_ROOT)/build/views
 .PHONY: flow-views
 flow-views: $(FLOW_STAMPS)/final.done
+	rm -rf $(FLOW_VIEWS)
 	mkdir -p $(FLOW_VIEWS)
 	for corner in WC BC; do \
 	  $(FLOW_LAYOUT_ORFS) CORNERS=$$corner VIEWS_DIR=$(FLOW_VIEWS) run \
 	    RUN_SCRIPT=$(FLOW_ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
-	cp $(addprefix $(FLOW_RESULTS)/6_final.,gds v spef sdc) $(FLOW_VIEWS)/
+	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_VIEWS)/rosefinch_pfs.gds
+	cp $(FLOW_RESULTS)/6_final.spef $(FLOW_VIEWS)/rosefinch_pfs.spef
+	cp $(FLOW_ROOT)/flow/constraints/rosefinch_pfs_func.sdc $(FLOW_ROOT)/flow/constraints/rosefinch_pfs_shift.sdc \
+	  $(FLOW_VIEWS)/
 
 # REPORTS ON THE PLACED DATABASE
 # These read the database as it stands, without running the flow first.
