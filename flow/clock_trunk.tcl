@@ -1,8 +1,8 @@
 # OWN CLOCK TREES
 # clk: a trunk of BUFx12 along the strip at mid-height. From a root beside
 # the port, repeaters bring the clock to the centre, and a binary tree of
-# four levels spreads it to sixteen columns. Each column buffer drives a tap
-# in each of the four bands of its column, and each tap drives the leaf
+# four levels spreads it to sixteen columns. Each column buffer drives the
+# taps of the four bands of its column, and each tap drives up to 24 leaf
 # buffers and clock gates of its band. pclk: a root beside its port and one tap
 # beside its flops. Every net above the leaf level is routed on M6 and M7
 # alone (grt_pre.tcl); leaf nets use the signal layers.
@@ -16,6 +16,11 @@ set dbu [[$db getTech] getDbUnitsPerMicron]
 set columns 16
 set bands 4
 set leaf_limit 20
+# A region's leaves and gates are split among taps of at most 24 loads. One
+# tap with 91 loads (120 um by 28 um) gave its flops 240 ps of slew and
+# clocked them 220 ps after a neighbour on another tap, a hold miss on a
+# scan hop that repair could not close (run 12).
+set tap_limit 24
 set repeater_reach [expr { 90 * $dbu }]
 set macro_halo [expr { 2 * $dbu }]
 set trunk_master [$db findMaster BUFx12_ASAP7_75t_L]
@@ -227,14 +232,17 @@ for { set column 0 } { $column < $columns } { incr column } {
     if { ![dict exists $region_loads $key] } {
       continue
     }
-    set loads [dict get $region_loads $key]
-    lassign [centre $loads] x y
-    set net [add_buffer "clktap_${column}_$band" $trunk_master $x $y "NULL"]
-    lappend ::trunk_nets $net
-    move_loads $loads $net
-    set tap [lindex $::trunk_buffers end]
-    lassign [[$tap findITerm A] getAvgXY] found ax ay
-    lappend taps [list [$tap findITerm A] $ax $ay]
+    set index 0
+    foreach loads [bisect [dict get $region_loads $key] $tap_limit] {
+      lassign [centre $loads] x y
+      set net [add_buffer "clktap_${column}_${band}_$index" $trunk_master $x $y "NULL"]
+      lappend ::trunk_nets $net
+      move_loads $loads $net
+      set tap [lindex $::trunk_buffers end]
+      lassign [[$tap findITerm A] getAvgXY] found ax ay
+      lappend taps [list [$tap findITerm A] $ax $ay]
+      incr index
+    }
   }
   if { $taps != {} } {
     dict set nodes $column [list [expr { $core_x0 + ($column + 0.5) * $width / $columns }] $taps]

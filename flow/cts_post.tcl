@@ -154,7 +154,11 @@ set_propagated_clock [all_clocks]
 # Global routing repairs again with its own parasitics.
 source [file join [file dirname [info script]] repair_bounds.tcl]
 estimate_parasitics -placement
-repair_timing_helper
+write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
+repair_timing_helper -setup
+report_checks -path_delay max -fields {fanout cap slew} -digits 1
+repair_timing_helper -hold
+report_checks -path_delay min -fields {fanout cap slew} -digits 1
 detailed_placement
 global_connect
 estimate_parasitics -placement

@@ -57,10 +57,15 @@ proc spread_pins { pins edge layer_name start end } {
 }
 
 # SOUTH EDGE
-set response [concat noc_req_valid noc_req_ready [bus noc_req_flit 63] noc_rsp_valid \
-  noc_rsp_credit [bus noc_rsp_tag 7]]
+# noc_rsp_valid enables the clock gates of the response data register, whose
+# clones lie along the whole bus. From the west group the enable missed setup
+# by 101 ps after repair (run 12), so the pin sits in the middle of the bus.
+set response [concat noc_req_valid noc_req_ready [bus noc_req_flit 63] noc_rsp_credit \
+  [bus noc_rsp_tag 7]]
 spread_pins $response south M5 $west_end [expr { $rob_left - 2.0 }]
-spread_pins [bus noc_rsp_data 255] south M5 $rob_left [expr { $die_width - $west_end }]
+set response_data [bus noc_rsp_data 255]
+set response_data [linsert $response_data 128 noc_rsp_valid]
+spread_pins $response_data south M5 $rob_left [expr { $die_width - $west_end }]
 
 # NORTH EDGE
 set control {}

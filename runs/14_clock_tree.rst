@@ -71,5 +71,38 @@ Clock gate enables
 
 With 1,317 gate clones in place of 455, the enable nets carry more load.
 After the tree, setup repair at SS stopped at -101 ps on the clones of
-``u_tracker.u_rsp_data_gate``, whose enable is ``noc_rsp_valid | rst``
-(an input port) and whose 22 clones sit along the strip.
+``u_tracker.u_rsp_data_gate``, whose enable is ``noc_rsp_valid | rst``.
+The path before repair shows where the time goes:
+
+.. code-block:: text
+
+                      470.0 1262.2 v input external delay
+     1    5.8   29.8   14.5 1276.7 v noc_rsp_valid (in)
+     2    5.8   31.8   39.1 1315.8 v input403/Y (BUFx2_ASAP7_75t_L)
+    32   78.2  275.9   57.0 1376.0 v _171712_/Y (OR2x2_ASAP7_75t_SL)
+              1210.7  405.7 1781.7 v u_tracker.u_rsp_data_gate.u_icg_clone28/ENA (ICGx4_ASAP7_75t_L)
+                     -176.7 1546.1   library setup time
+                            -235.5   slack (VIOLATED)
+
+The 32 clones lie along the whole response bus (x = 187 to 464 um), while
+the pin sat in the west group at about 135 um, so the enable crossed
+330 um after the port's 470 ps. The pin now sits in the middle of the data
+pins (flow/pins.tcl), and the farthest clone is 140 um away. Setup repair
+after the tree then ended at -7.0 ps (6 endpoints, all in ``u_sema``),
+against -101.1 ps (24 endpoints).
+
+Tap load
+--------
+
+The first tree of this run had one tap per band and column. The tap of
+column 7, band 0 drove 91 leaf buffers and gates (201 fF, 242 ps of slew),
+and clocked its flops up to 224 ps after a neighbour on another tap. Hold
+repair could not close the scan hop between them
+(``u_tracker.sb_wr_pair[5]/SI``, -40.9 ps against a 20 ps margin) and kept
+adding buffers elsewhere. A band's loads are now split among taps of at
+most 24 (``tap_limit``), each at its group's centre: 149 nets above the
+leaf level in place of 92.
+
+Hold repair needed more than 3% of the instances in buffers after the tree
+(3,155 when the bound stopped it, RSZ-0060), most of them one buffer on a
+scan input within the 20 ps margin. Its bound is now 10%.
