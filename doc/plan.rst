@@ -576,22 +576,25 @@ Pins
    * - West
      - Clocks, resets, test (38), APB (81)
      - 119
-     - 101.5 um
-     - 0.85 um
+     - 111.78 um
+     - 0.94 um
    * - South
      - NoC request (66) at the west end, NoC response (266)
      - 332
-     - 456.8 um
-     - 1.38 um
+     - 502.79 um
+     - 1.51 um
    * - North
      - Semaphore ports (172) at the west end, local memory (271)
      - 443
-     - 456.8 um
-     - 1.03 um
+     - 502.79 um
+     - 1.13 um
 
 The total is 894. Pins go on M4 on the west edge and on M5 on the north and
 south edges, so none lies on M6 or M7. The order along each edge is given in
-the integration notes, section Pins.
+the integration notes, section Pins. ``noc_rsp_valid`` sits in the middle of
+the response data pins, since it enables the clock gates of the response
+data register along the whole row. From the west group its enable path
+missed setup by 101 ps after the tree (run 12).
 
 
 Clock tree
@@ -605,15 +608,18 @@ Clock tree
 - Trunk: a root buffer beside the pin, repeaters at most 90 um apart to the
   centre of the strip, and a binary tree of four levels from the centre to
   sixteen columns, all BUFx12 at mid-height (moved off the SRAMs where they
-  would fall on one). Each column buffer drives a tap buffer in each of the
-  four bands of its column, at the centre of the tap's loads. Every buffer
-  of this level sits under an M9 supply pair (Power grid).
+  would fall on one). Each column buffer drives the taps of the four bands
+  of its column. A band's leaf buffers and gates are split at the median of
+  their longer side into groups of at most 24, and each group gets a tap at
+  its centre. A tap with 91 loads clocked its flops 224 ps after a
+  neighbour's (run 12). Every buffer of this level sits under an M9 supply
+  pair (Power grid).
 - Leaves: the ungated registers of each band are split at the median of
   their longer side until each group has at most 20, and each group gets a
   leaf buffer at its centre (BUFx4, or BUFx2 for 12 or fewer). The clock
   gates hang on the taps beside the leaf buffers, so a gated register is as
   many stages from the pin as an ungated one.
-- Routing: the roughly 60 nets above the leaf level (root, repeaters, trunk,
+- Routing: the 149 nets above the leaf level (root, repeaters, trunk,
   taps) are the only clock nets that the global router sees as such, and
   take M6 and M7 alone. Leaf nets count as signals.
 - Every fourth M6 and M7 track is reserved by an obstruction, so the tree
@@ -639,7 +645,7 @@ Clock tree
   read paths gain the same time. Hold buffers cover what remains.
 - After the tree the constraints are read again, so that the port budgets
   count from the registers' mean clock arrival, and timing is repaired at
-  the slow and the fast corner with 10 ps of hold margin. Scan enable and
+  the slow and the fast corner with 20 ps of hold margin. Scan enable and
   test mode are left free during repair, so that the shift paths' hold is
   repaired too.
 - The ``pclk`` tree is small and stays in the west quarter: a root beside
@@ -718,7 +724,7 @@ it, so the stock DRC and LVS decks apply.
    * - Rule
      - How we meet it
    * - Clock trunks above the leaf level only on M6 and M7
-     - The project's own tree has about 90 nets above the leaf level, and
+     - The project's own tree has 149 nets above the leaf level, and
        the global router gives them M6 and M7 alone (see Clock tree). The
        detailed router takes those layers as a guide only, so these nets are
        routed first and alone, with M2 to M5 blocked everywhere but within

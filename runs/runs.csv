@@ -22,3 +22,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 10_first_signoff,signoff,0.0185,,-0.0260,,2820,14848
 11_eco,detail_route,,,,,426,
 11_eco,signoff,0.0181,,0.0068,,426,14910
+12_closure,cts,-0.0070,-0.0125,-0.0028,,,
+12_closure,global_route,-0.0170,-0.1143,0.0077,0,,
