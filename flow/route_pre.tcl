@@ -3,4 +3,12 @@ source [file join [file dirname [info script]] trunk_hold.tcl]
 
 # CLOCK TRUNKS FIRST
 route_trunks_alone [list -output_drc $::env(REPORTS_DIR)/5_route_trunks_drc.rpt -verbose 1]
+
+# The flow's routing step reads the global routes from the guides before it
+# routes. Read with the trunks held, that crashed the global router (signal
+# 11 in mergeSegments, run 12), so they are read while the trunks are still
+# plain nets.
+if { ![grt::have_routes] } {
+  utl::error FLW 994 "No global routes in the guides"
+}
 hold_trunks
