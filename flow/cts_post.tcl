@@ -125,7 +125,7 @@ foreach reset { u_core_reset u_apb_reset } {
   lassign [[lindex $clears 0] getAvgXY] found x y
   for { set stage 0 } { $stage < 6 } { incr stage } {
     set buffer [odb::dbInst_create $block $delay_master ${reset}_release_delay$stage]
-    set output [odb::dbNet_create $block ${reset}_release_delay$stage]
+    set output [odb::dbNet_create $block ${reset}_release_delayed$stage]
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $output
     $buffer setLocation [expr { int($x) }] [expr { int($y) }]

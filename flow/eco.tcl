@@ -19,6 +19,18 @@ source [file join [file dirname [info script]] rules.tcl]
 source [file join [file dirname [info script]] trunk_hold.tcl]
 set block [ord::get_db_block]
 
+# NET NAMES
+# A net that has an instance's name cannot be written as Verilog. Run 12's
+# reset delay buffers gave their output nets their own names, so such nets
+# are renamed.
+foreach net [$block getNets] {
+  set name [$net getName]
+  if { [$block findInst $name] != "NULL" } {
+    $net rename ${name}_out
+    utl::info FLW 982 "ECO: net $name renamed ${name}_out"
+  }
+}
+
 # The clock trunks keep their cells and wires (trunk_hold.tcl)
 foreach net [trunk_nets] {
   set_dont_touch [get_nets [$net getName]]
@@ -98,6 +110,12 @@ global_route -end_incremental
 hold_trunks
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
 release_trunks
+
+# Run 12's route left one short between a trunk's via stack at a driver pin
+# and a signal wire on M4, which the router did not count while the trunk was
+# held. With the trunks released, a second pass finds and repairs such
+# violations.
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc_released.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
