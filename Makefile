@@ -118,12 +118,17 @@ own-check-faults:
 	sh tests/layout_reports_bad_input.sh $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/4_cts.odb
 
 # WHOLE SIGN-OFF
-# Builds the layout to GDS, runs the sign-off command and records its
-# figures, then the own checks. Every part runs, and any failure fails.
+# Builds the layout to GDS, extracts it as sign-off does, repairs it on that
+# extraction by the ECO stage, then runs the sign-off command on the ECO's
+# layout and records its figures, then the own checks. Every part runs, and
+# any failure fails.
 signoff: flow-final
+	signoff run $(CONFIG) -j 12 --only parasitics --out $(FLOW_ECO_INPUT) || test -f $(FLOW_ECO_SPEF)/SS.spef
+	$(MAKE) --no-print-directory flow-eco
 	status=0; \
-	signoff run $(CONFIG) --record || status=1; \
-	$(MAKE) --no-print-directory own-checks own-check-faults || status=1; \
+	signoff run $(CONFIG) -j 12 -D variant=eco --record || status=1; \
+	$(MAKE) --no-print-directory own-checks FLOW_VARIANT=eco || status=1; \
+	$(MAKE) --no-print-directory own-check-faults || status=1; \
 	exit $$status
 
 # HAND-OFF VIEWS

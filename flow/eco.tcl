@@ -31,12 +31,52 @@ foreach net [$block getNets] {
   }
 }
 
-# The clock trunks keep their cells and wires (trunk_hold.tcl)
+# RAIL VIAS
+# Run 12's grid joined each rail to its stack by a block via, rail_via12,
+# whose M1 stays inside the 18 nm rail. The router took that via for 46,248
+# signal connections as well, and their M1 broke the deck's V1 enclosure.
+# The grid's rail vias become plain rectangles, and the block via then gets
+# the kit's VIA12 shapes, so that the signal connections on it match the
+# kit's via. The detailed route below repairs the spacings that the larger
+# M1 and M2 cause.
+set rail_via [$block findVia rail_via12]
+if { $rail_via != "NULL" } {
+  set smashed 0
+  foreach net_name { VDD VSS } {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if { [$box isVia] && [$box getBlockVia] == $rail_via } {
+          $box smashVia
+          odb::dbSBox_destroy $box
+          incr smashed
+        }
+      }
+    }
+  }
+  set tech [[ord::get_db] getTech]
+  foreach shape [[$tech findVia VIA12] getBoxes] {
+    set layer [$shape getTechLayer]
+    if { [$layer getType] == "ROUTING" } {
+      odb::dbBox_create $rail_via $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+    }
+  }
+  utl::info FLW 983 "ECO: $smashed rail vias drawn as rectangles, rail_via12 given the shapes of VIA12"
+}
+
+# The clock trunks keep their cells and wires (trunk_hold.tcl). The cells
+# on a trunk net also keep their places, since the trunk's wire ends on
+# their pins.
+set trunk_cells {}
 foreach net [trunk_nets] {
   set_dont_touch [get_nets [$net getName]]
   foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
     if { [$iterm isOutputSignal] } {
-      set_dont_touch [get_cells [[$iterm getInst] getName]]
+      set_dont_touch [get_cells [$inst getName]]
+    }
+    if { [$inst getPlacementStatus] == "PLACED" } {
+      $inst setPlacementStatus FIRM
+      lappend trunk_cells $inst
     }
   }
 }
@@ -63,6 +103,89 @@ foreach net [$block getNets] {
 # TIMING REPAIR ON THE ROUTED PARASITICS
 remove_fillers
 global_route -start_incremental
+
+# CLOCK SLEW AT THE REGISTERS
+# Sign-off allows 60 ps of clock slew at TT. A leaf net whose registers see
+# more than 70 ps at the slow corner is split: the half of its registers
+# farther from the driver moves behind a BUFx4 at that half's centre.
+# Timing repair below then sees the later clock of those registers.
+proc register_clock_sinks { net } {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [[$iterm getMTerm] getSigType] == "CLOCK"
+         && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]] } {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  return $sinks
+}
+
+proc worst_clock_slew { sinks } {
+  set worst 0
+  foreach sink $sinks {
+    set iterm [lindex $sink 0]
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    foreach property { slew_max_rise slew_max_fall } {
+      set worst [expr { max($worst, [get_property $pin $property]) }]
+    }
+  }
+  return $worst
+}
+
+set split_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set splits 0
+foreach driver [$block getInsts] {
+  set master [[$driver getMaster] getName]
+  if { [string match ICG* $master] } {
+    set output [$driver findITerm GCLK]
+  } elseif { [string match clkbuf_leaf* [$driver getName]] } {
+    set output [$driver findITerm Y]
+  } else {
+    continue
+  }
+  set net [$output getNet]
+  if { $net == "NULL" } {
+    continue
+  }
+  set sinks [register_clock_sinks $net]
+  if { [llength $sinks] < 2 || [worst_clock_slew $sinks] <= 70 } {
+    continue
+  }
+  set xs [lsort -integer [lmap sink $sinks { lindex $sink 1 }]]
+  set ys [lsort -integer [lmap sink $sinks { lindex $sink 2 }]]
+  set axis [expr { [lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2 }]
+  set sorted [lsort -integer -index $axis $sinks]
+  set half [expr { [llength $sorted] / 2 }]
+  set low [lrange $sorted 0 [expr { $half - 1 }]]
+  set high [lrange $sorted $half end]
+  lassign [$output getAvgXY] found dx dy
+  set driver_position [expr { $axis == 1 ? $dx : $dy }]
+  set low_end [lindex $low 0 $axis]
+  set high_end [lindex $high end $axis]
+  set far [expr { abs($high_end - $driver_position) >= abs($driver_position - $low_end) ? $high : $low }]
+  set sum_x 0
+  set sum_y 0
+  foreach sink $far {
+    set sum_x [expr { $sum_x + [lindex $sink 1] }]
+    set sum_y [expr { $sum_y + [lindex $sink 2] }]
+  }
+  set name "[$driver getName]_split"
+  set buffer [odb::dbInst_create $block $split_master $name]
+  set split_net [odb::dbNet_create $block "${name}_clk"]
+  $split_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $split_net
+  foreach sink $far {
+    set iterm [lindex $sink 0]
+    $iterm disconnect
+    $iterm connect $split_net
+  }
+  $buffer setLocation [expr { $sum_x / [llength $far] }] [expr { $sum_y / [llength $far] }]
+  $buffer setPlacementStatus PLACED
+  incr splits
+}
+utl::info FLW 984 "ECO: $splits leaf clock nets split for clock slew"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 # Slew first: the routed wires left pins over the 320 ps limit that
@@ -73,6 +196,9 @@ repair_timing -hold -hold_margin 10 -max_passes 2000 -verbose
 
 detailed_placement
 global_connect
+foreach inst $trunk_cells {
+  $inst setPlacementStatus PLACED
+}
 
 orfs_write_db $::env(RESULTS_DIR)/6_eco_repaired.odb
 
@@ -107,15 +233,19 @@ global_route -end_incremental
 # DETAILED ROUTING OF THE CHANGED NETS
 # The router also works on the violations that the routed database still
 # has, and runs to its own end.
+# Pin access is found for every pin first: the router writes the access
+# points of all pins at its end, and stopped there (DRT-0300) on the held
+# trunks' pins, which it had not seen (run 13).
+pin_access
 hold_trunks
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -no_pin_access -verbose 1
 release_trunks
 
 # Run 12's route left one short between a trunk's via stack at a driver pin
 # and a signal wire on M4, which the router did not count while the trunk was
 # held. With the trunks released, a second pass finds and repairs such
 # violations.
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc_released.rpt -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc_released.rpt -no_pin_access -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -163,9 +163,11 @@ $(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.hash
 # ECO ON THE ROUTED DATABASE
 # Repairs setup and hold on the extracted parasitics, routes again only the
 # nets whose pins changed, and writes the result as its own variant.
-# It reads the slow and fast SPEF of the last whole sign-off run.
+# It reads the slow and fast SPEF of sign-off's own extraction, which
+# `make signoff` writes to FLOW_ECO_INPUT first.
 FLOW_ECO_RESULTS := $(FLOW_BUILD)/results/asap7/rosefinch_pfs/eco
-FLOW_ECO_SPEF := $(FLOW_ROOT)/build/signoff/rosefinch_pfs/parasitics
+FLOW_ECO_INPUT ?= $(FLOW_ROOT)/build/signoff/eco_input
+FLOW_ECO_SPEF := $(FLOW_ECO_INPUT)/parasitics
 .PHONY: flow-eco
 flow-eco: $(FLOW_STAMPS)/final.done
 	mkdir -p $(FLOW_ECO_RESULTS)

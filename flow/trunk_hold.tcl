@@ -180,6 +180,7 @@ proc hold_trunks { } {
     }
     wire_to_special $net
     $wire detach
+    $net clearGuides
     dict set ::trunk_wires [$net getName] $wire
     $net setSpecial
   }

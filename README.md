@@ -165,14 +165,15 @@ while the layout flow ran beside it on 8 more:
 | 2 | `ci-global-place` | 1.8 |
 | 3 | `ci-early` | 3.2 |
 | all | | 14.1 |
+
 Other targets:
 
 | target | what it does |
 |---|---|
-| `make signoff` | builds the layout to GDS, runs `signoff run` with `--record` (writes `runs/signoff.csv`), then the own checks and their bad inputs |
+| `make signoff` | builds the layout to GDS, extracts it with `signoff run --only parasitics`, repairs it by the ECO stage on that extraction, runs the whole `signoff run` on the ECO's layout with `--record` (writes `runs/signoff.csv`), then the own checks and their bad inputs |
 | `make own-checks` | four-state reset simulation, scan shift through every chain of the final netlist, layout report (utilization, skew, insertion delay, SLVT share) and manufacturability rule report |
-| `make views` | hand-off views in `build/views/`: GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF and SDC |
+| `make views` | hand-off views in `build/views/`: GDS, LEF, Liberty at the slow and fast corners, netlist, scan DEF, SPEF and SDC, then their check (`scripts/check_views.py`); `make views-faults` runs the check's bad inputs |
 | `make flow-place`, `flow-cts`, `flow-grt`, `flow-route`, `flow-final` | the flow up to each stage; a stage reruns only when the content of its inputs changes |
-| `make flow-eco` | the scripted ECO on the routed database, on the parasitics of the last whole sign-off run; its result is the variant `eco` (`signoff run signoff/rosefinch_pfs.toml -D variant=eco`) |
+| `make flow-eco` | the scripted ECO on the routed database, on sign-off's extraction in `build/signoff/eco_input`; its result is the variant `eco` (`signoff run signoff/rosefinch_pfs.toml -D variant=eco`) |
 | `make flow-route-image` | the routed picture `runs/routed.png` and a picture of the clock nets |
 | `make model`, `make channel-count`, `make coverage`, `make mutants` | Murphi models, the channel-count script, and two sign-off checks alone |
