@@ -31,38 +31,6 @@ foreach net [$block getNets] {
   }
 }
 
-# RAIL VIAS
-# Run 12's grid joined each rail to its stack by a block via, rail_via12,
-# whose M1 stays inside the 18 nm rail. The router took that via for 46,248
-# signal connections as well, and their M1 broke the deck's V1 enclosure.
-# The grid's rail vias become plain rectangles, and the block via then gets
-# the kit's VIA12 shapes, so that the signal connections on it match the
-# kit's via. The detailed route below repairs the spacings that the larger
-# M1 and M2 cause.
-set rail_via [$block findVia rail_via12]
-if { $rail_via != "NULL" } {
-  set smashed 0
-  foreach net_name { VDD VSS } {
-    foreach swire [[$block findNet $net_name] getSWires] {
-      foreach box [$swire getWires] {
-        if { [$box isVia] && [$box getBlockVia] == $rail_via } {
-          $box smashVia
-          odb::dbSBox_destroy $box
-          incr smashed
-        }
-      }
-    }
-  }
-  set tech [[ord::get_db] getTech]
-  foreach shape [[$tech findVia VIA12] getBoxes] {
-    set layer [$shape getTechLayer]
-    if { [$layer getType] == "ROUTING" } {
-      odb::dbBox_create $rail_via $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
-    }
-  }
-  utl::info FLW 983 "ECO: $smashed rail vias drawn as rectangles, rail_via12 given the shapes of VIA12"
-}
-
 # The clock trunks keep their cells and wires (trunk_hold.tcl). The cells
 # on a trunk net also keep their places, since the trunk's wire ends on
 # their pins.

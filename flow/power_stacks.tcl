@@ -42,12 +42,14 @@ proc free_tracks { pattern low high reference } {
 
 # The kit's VIA12 reaches 2 nm beyond the 18 nm rail on M1, and the
 # detailed router cannot clear the corner spacing that this leaves to the
-# cells' M1 pins. The rail's V1 and its M2 landing are drawn as rectangles,
-# which keep M1 inside the rail. A via definition of that shape in the block
-# was taken by the router for 46,248 signal connections, whose M1 then broke
-# the deck's V1 enclosure (run 12).
-set ::v1_layer [$tech findLayer V1]
-set ::m2_layer [$tech findLayer M2]
+# cells' M1 pins. The rail via keeps its M1 inside the rail.
+set ::rail_via [$block findVia rail_via12]
+if { $::rail_via == "NULL" } {
+  set ::rail_via [odb::dbVia_create $block rail_via12]
+  odb::dbBox_create $::rail_via [$tech findLayer M1] -9 -9 9 9
+  odb::dbBox_create $::rail_via [$tech findLayer V1] -9 -9 9 9
+  odb::dbBox_create $::rail_via [$tech findLayer M2] -11 -9 11 9
+}
 
 set ::m3 [track_pattern M3 x]
 set ::m4 [track_pattern M4 y]
@@ -117,10 +119,7 @@ proc add_track_wire { swire layer_name direction track from to half extension le
 
 proc add_via { swire via_name x y } {
   if { $via_name == "rail_via12" } {
-    odb::dbSBox_create $swire $::v1_layer [expr { $x - 9 }] [expr { $y - 9 }] \
-      [expr { $x + 9 }] [expr { $y + 9 }] STRIPE
-    odb::dbSBox_create $swire $::m2_layer [expr { $x - 11 }] [expr { $y - 9 }] \
-      [expr { $x + 11 }] [expr { $y + 9 }] STRIPE
+    odb::dbSBox_create $swire $::rail_via $x $y STRIPE
   } else {
     odb::dbSBox_create $swire [[[ord::get_db] getTech] findVia $via_name] $x $y STRIPE
   }

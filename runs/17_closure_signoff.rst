@@ -52,7 +52,27 @@ ended SIGNOFF FAIL with 15 checks passed, among them ``slack`` (setup
 - ``electrical``: data slew over 320 ps on 62 pins at SS, mostly the scan
   enable's clock gate inputs.
 
-Run 13: the ECO
+Run 13: an ECO that redrew the rail vias
+----------------------------------------
+
+The first ECO on run 12's routed database, on sign-off's own SS and FF
+extraction, also drew the grid's 56,553 rail vias as rectangles and gave
+the block via ``rail_via12`` the kit's VIA12 shapes, so that the 46,248
+signal connections on it would match the kit's via. It routed to zero
+violations, but the flow's final report then stopped:
+
+.. code-block:: text
+
+   [WARNING PSM-0039] Unconnected instance _113640_/VDD at location (2.133um, 58.590um).
+   [ERROR PSM-0069] Check connectivity failed on VDD.
+
+The power grid analysis joins layers only through via objects, so a cut
+drawn as a rectangle leaves every rail apart from the grid, and sign-off's
+``grid`` and ``ir`` checks use the same analysis. The change was taken out
+of the ECO and of the floorplan stage. The rail via stays a via object, and
+the router's use of it for signals stays open (see the pending list).
+
+Run 14: the ECO
 ---------------
 
 The ECO stage (flow/eco.tcl) read run 12's routed database with sign-off's
@@ -60,16 +80,12 @@ SS and FF extraction and:
 
 - renamed the 12 nets that carried an instance's name (``_out`` appended);
   the tree stage now names them ``..._release_delayed``;
-- drew the grid's 56,553 rail vias as rectangles and gave the block via
-  ``rail_via12`` the kit's VIA12 shapes, so that its signal connections
-  match the kit's via; the floorplan stage now draws the rail via as
-  rectangles from the start;
 - split the 63 leaf clock nets whose registers saw more than 70 ps of clock
   slew at SS, putting the far half of each behind a BUFx4;
-- repaired slew (18 buffers in 17 nets) and hold (47 buffers, 10 ps
-  margin), and routed again the 3,960 nets whose pins changed, with the
-  trunks held, then once more with them released.
+- repaired slew and hold (10 ps margin), and routed again the nets whose
+  pins changed and the nets of every SRAM pin, with the trunks held, then
+  once more with them released.
 
-The first ECO route stopped at its end with DRT-0300 (no preferred access
-point) on the held trunks' pins, which its own pin access had not seen. Pin
-access now runs for every pin before the trunks are held.
+Run 13's route had stopped at its end with DRT-0300 (no preferred access
+point) on the held trunks' pins, which its own pin access had not seen.
+Pin access now runs for every pin before the trunks are held.

@@ -24,3 +24,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 11_eco,signoff,0.0181,,0.0068,,426,14910
 12_closure,cts,-0.0070,-0.0125,-0.0028,,,
 12_closure,global_route,-0.0170,-0.1143,0.0077,0,,
+12_closure,detail_route,,,,,0,
+12_closure,signoff,0.0070,,0.0018,,362,16054
