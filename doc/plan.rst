@@ -667,10 +667,9 @@ Power grid
   free tracks only, with an M5 jog to the nearest free M6 track. The rail
   via keeps its M1 inside the 18 nm rail, since the kit's VIA12 reaches
   2 nm beyond it and left the cells' M1 pins a corner spacing that the
-  router could not clear (426 violations in run 11). Its cut and M2 landing
-  are drawn as rectangles rather than as a via definition in the block,
-  which the router would also take for signal connections (run 12).
-  Stacks of neighbouring
+  router could not clear (426 violations in run 11). The router also takes
+  this via for signal connections, where its M1 lacks the enclosure that
+  the deck wants (run 12, open). Stacks of neighbouring
   rails that reach the same M7 track keep two M6 tracks apart, and their M5
   pieces either join or keep 0.1 um apart (the deck's cut and end-of-line
   spacings).
