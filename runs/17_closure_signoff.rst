@@ -89,3 +89,97 @@ SS and FF extraction and:
 Run 13's route had stopped at its end with DRT-0300 (no preferred access
 point) on the held trunks' pins, which its own pin access had not seen.
 Pin access now runs for every pin before the trunks are held.
+
+The ECO route converged to zero violations (6,588 after its first
+iteration, then 95, 27, 0), and the pass with the trunks released found
+none. The short of run 12 went with the SRAM pin nets, which the ECO routes
+again.
+
+Whole sign-off run of run 14
+----------------------------
+
+``signoff run signoff/rosefinch_pfs.toml -D variant=eco --record`` took
+32 minutes on 12 threads and ended SIGNOFF FAIL with 23 checks passed,
+``rtl``, ``equiv``, ``structure``, ``crossings``, ``gatesim``, ``routing``,
+``lvs``, ``power`` and ``grid`` among them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Run 11
+     - Run 12
+     - Run 14
+   * - Setup, worst of SS, TT, FF
+     - +18.1 ps
+     - +7.0 ps
+     - +3.3 ps
+   * - Hold, worst
+     - +6.8 ps
+     - +1.8 ps
+     - -30.2 ps (7 to 16 scan inputs)
+   * - Clock slew at TT
+     - 214 ps, 6,828 pins
+     - 111.6 ps, 134 pins
+     - 85.0 ps, 19 pins
+   * - Port skew at SS
+     - 78.5 ps
+     - passes
+     - 58.96 ps (limit 58.8)
+   * - Static IR drop, VDD and VSS
+     - 5.51%, 7.42%
+     - not read (netlist names)
+     - 2.08%, 2.21%
+   * - DRC markers in the windows read
+     - 462
+     - 362
+     - 370 (354 V1.M1.EN.1, 16 M8.S.1)
+   * - Router violations
+     - 426
+     - 0
+     - 0
+   * - Power on the workload
+     - 78.7 mW
+     - not read
+     - 83.5 mW
+
+.. code-block:: text
+
+   fail hold/func/SS: -0.030177 ns (at least 0), u_rob.g_sideband[11].entry_q[1][16]$_DFFE_PP_/QN to u_rob.g_sideband[11].entry_q[1][6]$_DFFE_PP_/SI; 7 of 39757 endpoints miss
+   fail drop/VDD: 2.0807 % (at most 2), 14.6 mV at clktap_8_2_0 (278.208, 70.47)
+   fail drop/VSS: 2.2057 % (at most 2), 15.4 mV at clktrunk_4_12 (379.242, 56.16)
+   fail slew/func/TT: 84.996 ps (at most 60), u_rob.g_sideband[11].entry_q[13][1]$_DFFE_PP_/CLK; 19 of 18024 pins over
+   fail port_skew/func/SS/clk: 0.058955 ns (at most 0.0588), u_core_reset.g_stretch.stretch_q[1]$_SDFFE_PN0P_/CLK
+
+The hold misses are new: the ECO split the leaf clock nets after reading
+sign-off's extraction, so its hold repair timed the split nets without
+wires. The flow kept 0 ps of setup margin and 20 ps of hold margin on
+global-route parasitics: setup read -17.0 ps at global route and +7.0 ps
+at sign-off, hold +7.7 ps and +1.8 ps.
+
+Own checks on run 14 (``make own-checks FLOW_VARIANT=eco``): the four-state
+reset simulation and the scan shift simulation (16 chains, 1,260 cycles)
+pass; the layout report passes (cells and macros 55.8% of the core, SLVT
+5.4%) and gives the insertion delay and skew below; the rule report fails
+on rule (c), 645 trunk pieces off M6 and M7, with none under rules (a) and
+(b). Run 12's database gives the same 645.
+
+.. code-block:: text
+
+   clock  corner registers       min       max      mean      skew
+   clk    WC        17,932     594.1     809.1     664.4     215.0
+   clk    BC        17,932     396.9     534.5     440.0     137.5
+   pclk   WC            92     119.6     124.5     122.1       5.0
+   pclk   BC            92      65.0      67.9      66.4       2.9
+
+The 215 ps spread of ``clk`` at WC comes from the tree's own structure: the
+column buffers drive taps over the whole height of the strip, with 10 to
+100 um of M6 and M7 wire between them, and a tap drives between 1 and 24
+loads, so the tap stage alone differs by up to 60 ps; no stage balances
+them. The SRAM clocks lie 50 ps ahead of the registers' mean to 2 ps after
+it at WC, by the design of their own buffers (the plan, Clock tree).
+
+Not run: ``make views`` on this layout, and a clean rebuild at the latest
+commit, whose tree stage names the delay nets itself and whose ECO therefore
+renames nothing.

@@ -26,3 +26,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 12_closure,global_route,-0.0170,-0.1143,0.0077,0,,
 12_closure,detail_route,,,,,0,
 12_closure,signoff,0.0070,,0.0018,,362,16054
+14_eco,detail_route,,,,,0,
+14_eco,signoff,0.0033,,-0.0302,,370,16067

@@ -10,93 +10,84 @@ OpenROAD-flow-scripts.
 
 ![routed layout](runs/routed.png)
 
-The design is **not signed off**: it is routed to a GDS and repaired by a scripted ECO, and a
-whole `signoff run` of it in both modes ends SIGNOFF OPEN, every miss being on the pending
-list (run 11; see Status).
+The design is **not signed off**. Its latest layout is routed to a GDS and repaired by a
+scripted ECO, and the whole `signoff run` of it passes 23 checks and ends SIGNOFF FAIL on
+hold, data slew, clock slew and port skew, DRC and IR drop; each miss stands in `signoff/pending` with its figure (run 14; see
+Status).
 
 ## Targets and results
 
-The figures come from the flow at commit 563b55e with the ECO stage of commit faa07b2, whose RTL
-is the frozen RTL of commit fac7d7b: the clock tree and global route of run 09 (Own clock
-trunk), the routed layout of run 10 (First routed layout and whole sign-off run) and the ECO
-and its whole sign-off run of run 11 (ECO on the routed database). The sign-off figures of run
-11 are in `runs/signoff.csv`.
+The figures come from run 12, the flow at commit 588d081 (synthesis to GDS), and run 14, the
+ECO stage of commit 1b33669 on run 12's routed database, with its whole `signoff run`
+(`runs/signoff.csv`, the run records 12 to 17). The later commits change the flow so that a
+clean build needs no ECO renaming, and have not been run to GDS.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 850 MHz (1.176 ns) | met: setup +18.1 ps at SS, +157.9 ps at TT, +230.3 ps at FF | run 11, `signoff run` |
-| hold | met at every corner | met: +12.0 ps (SS), +13.1 ps (TT), +6.8 ps (FF); removal in shift missed by 5.4 ps (TT) at the core reset's release flops | run 11, `signoff run` |
-| local-memory rate, all channels active | at least 990 beats per 1000 cycles | 1000 | bench `workload` |
+| core clock at SS, 0.63 V, 100 C | 850 MHz (1.176 ns) | setup met at SS, TT and FF in both modes: +3.3 ps worst (run 12: +7.0 ps) | run 14, `signoff run` |
+| hold | met at every corner | missed on 7 (SS), 10 (TT) and 16 (FF) scan inputs in `u_rob.g_sideband[11]`, worst -30.2 ps; met in run 12 (+1.8 ps) before the ECO split its clock nets | runs 12 and 14, `signoff run` |
+| local-memory rate, all channels active | at least 990 beats per 1000 cycles | 996, with descriptor reads inside the window | bench `workload` |
 | semaphore increment to dependent read | at most 10 cycles | 9 | bench `sem_latency` |
-| issue arbiter | different channels back to back | fails, see Status | bench `arbiter` |
-| outline | 4.5:1 at 52% | die 502.79 x 111.78 um (4.498:1), core 500.63 x 109.62 um, 52.0% | the plan's Outline |
-| size | about 50,000 cells | 96,601 at synthesis (24 channels), 101,796 after the ECO | run 11 |
-| SLVT share | at most 28% | 7.3% after the ECO (7,384 of 101,796 cells) | run 11, layout report |
-| clock tree | trunk on M6 and M7, skew and insertion recorded | own trunk; `clk` insertion 629 ps (WC) and 402 ps (BC) on average, spread 201 and 144 ps over all registers; clock slew 214 ps against sign-off's 60 ps | run 11, layout report and `signoff run` |
-| clock trunk layers | only M6 and M7 above the leaf level | 280 pieces of 4,828 off M6 and M7, on 67 trunk nets | run 11, rule report |
-| scan | 16 chains, one on `pclk`, shift checked | 15 chains of 1,195 or 1,196 `clk` flops and one of 90 `pclk` flops; the shift simulation passes on the routed and on the ECO netlist (1,260 cycles) | runs 07, 10, 11 |
+| issue arbiter | different channels back to back | 21 reads, 15 back-to-back pairs of different channels before the first response; no cycle lost to the arbiter | bench `arbiter` |
+| outline | fixed at RTL freeze, 56,190 to 56,215 um2 | die 502.79 x 111.78 um, 56,202.3 um2 | `signoff run` (goals) |
+| size | about 50,000 cells | 96,635 at synthesis, 111,216 after the ECO (7,503 hold buffers after the tree) | run 14, layout report |
+| SLVT share | at most 28% | 5.4% (6,004 of 111,216 cells) | run 14, layout report |
+| clock tree | trunk on M6 and M7, skew and insertion recorded | `clk` insertion 664 ps (WC) and 440 ps (BC) on average, spread 215 and 138 ps over 17,932 registers; SRAM clocks from 50 ps ahead of the mean to 2 ps after it (WC); clock slew at TT 85.0 ps against 60 ps on 19 of 18,024 pins; port skew 58.96 ps against 58.8 ps on 1 of 966 port registers | run 14, layout report and `signoff run` |
+| clock trunk layers | only M6 and M7 above the leaf level | 645 pieces of 9,988 off M6 and M7, on 153 trunk nets | runs 12 and 14, rule report |
+| scan | 16 chains, one on `pclk`, shift checked | 15 chains of 1,195 or 1,196 `clk` flops and one of 90 `pclk` flops; the shift simulation passes on the ECO netlist (1,260 cycles) | run 14 |
 | layers | signals M1 to M7, power M8 and M9 | held | floorplan check, rule report |
 | pins | NoC south, local memory and semaphores north, APB, clocks and scan west | held | floorplan check |
-| placement padding, reserved M6 and M7 tracks | rules applied | 0 violations of 34,420 padded cells and 278,241 M6 and M7 shapes | run 11, rule report |
-| detailed routing, GDS | clean | GDS written; 426 router violations, all M1 spacings between signals and the supplies; no short, and LVS finds none | run 11 |
-| DRC | clean | 462 markers in the 123 of 612 windows read, 446 of them at the grid's via stacks | run 11, `signoff run` |
-| static IR drop | at most 2% per rail | VDD 5.51%, VSS 7.42% | run 11, `signoff run` |
-| power on the workload | recorded | 78.7 mW | run 11, `signoff run` |
+| placement padding, reserved M6 and M7 tracks | rules applied | 0 violations of 34,647 padded cells and 537,154 M6 and M7 shapes | run 14, rule report |
+| detailed routing | clean | 0 router violations with no iteration cap (run 12, 31 minutes on 14 threads; run 14's ECO route too); the sign-off check `routing` passes | runs 12 and 14 |
+| LVS | clean | passes | run 14, `signoff run` |
+| DRC | no class of error beyond a stock block's | 354 V1.M1.EN.1 and 16 M8.S.1 markers in the 123 of 612 windows read | run 14, `signoff run` |
+| static IR drop | at most 2% per rail | VDD 2.08% (14.6 mV), VSS 2.21% (15.4 mV) | run 14, `signoff run` |
+| power on the workload | recorded | 83.5 mW | run 14, `signoff run` |
+| equivalence with the RTL | proved | `rtl` passes (registers kept their names through synthesis); `equiv` (final against synthesized netlist) passes | run 14, `signoff run` |
 
 ## Status
 
 RTL freeze is declared (the plan, section RTL freeze): the RTL stands as at commit fac7d7b,
 and a later change needs a reason from a report, a review finding or a failing test. The
-outline follows from the frozen netlist (the plan, section Outline).
+outline is fixed (the plan, section Outline).
 
 Closed:
 
 - The specification (the interface specification and the plan), integration notes and review
   table. Both Murphi models pass (`make model`).
 - Every unit at full size. `NUM_CHANNELS` is 24, nearest the planned size (run 01).
-- Ten of the eleven bench runs pass. Over those ten, coverage is 99.8% of lines and of
-  branches, and 28 of 30 plus 16 of 20 mutants are caught (measured by `signoff` with the
-  arbiter run left out, so these are not sign-off figures).
-- The four-state reset simulation passes and fails on its bad input.
-- Scan chains stitched by location after the clock tree, and a shift simulation of every
-  chain (`scripts/scan_shift.sh`) that fails on a broken chain and on a gate without its test
-  enable.
-- The project's own clock tree (`flow/clock_trunk.tcl`, run 09): a BUFx12 trunk and H-tree
-  along the strip, taps per column and band, leaf buffers and cloned clock gates of at most 24
-  flops. Its 63 nets above the leaf level are the only clock nets that the global router sees
-  as such, and take M6 and M7 alone with no overflow. Hold buffers fell from 5,622 to 1,715.
-- A routed layout to GDS (run 10), and the scripted ECO on it (`make flow-eco`, run 11): on
-  the sign-off run's own parasitics it met hold at every corner, cleared the slew misses and
-  the shorts, and left 426 router violations. Whole `signoff run`s in both modes at SS, TT and
-  FF read both layouts; every miss of the ECO layout is listed in `signoff/pending` with its
-  figure. Passed: lock, design, size, grid, structure, placement, macros, crossings, equiv,
-  parasitics, corners, power, constrained, exceptions, sdc and goals.
-- The layout report and the manufacturability rule report on the routed database, each
-  failing on its bad inputs; `make views` wrote the GDS, LEF, Liberty at WC and BC, netlist,
-  SPEF and SDC of the run 10 layout.
+- All eleven bench runs pass, coverage and mutants reach the command's bars, and gatesim
+  passes on the synthesized and the final netlist (run 14). CI runs them.
+- The four-state reset simulation passes and fails on its bad input; the scan shift
+  simulation passes on the ECO netlist.
+- Equivalence with the RTL (`rtl`), structure, crossings, equivalence of the
+  final netlist, placement, grid, macros, routing, LVS, parasitics, corners, power, SDC and
+  exceptions pass in the whole sign-off run (run 14).
+- Detailed routing converges to zero violations with no cap on its iterations (run 12), and
+  antenna repair runs (the kit has no antenna rules).
+- The own clock tree's clock slew at TT fell from 214 ps on 6,828 pins (run 11) to 111.6 ps
+  on 134 pins (run 12) and 85.0 ps on 19 pins after the ECO (run 14). Removal in shift is met
+  at the release flops (run 12).
+- The power grid: static IR drop from 5.5% and 7.4% (run 11) to 2.08% and 2.21% (run 14); the
+  M1 spacings, the V5 to V8 cut spacings and M5.S.2 of run 11 are gone.
+- CI takes 14 minutes on 8 threads (see Use).
 
 Open (each with its figure in `signoff/pending`):
 
-- The bench run `arbiter` fails. While responses stream, every first beat takes the
-  single-port tracker SRAM for its lookup, so reads issue one every second cycle, as the
-  plan's SRAM-port table budgets; the run asks for half of them back to back. Because a run
-  fails, coverage and mutants cannot run in sign-off, gatesim fails on that run alone, and
-  coverage is not in CI.
-- Routing stalls at 426 M1 spacings between signals and VDD or VSS, which the router cannot
-  move (372 in a route from scratch).
-- Removal in shift misses by 5.4 ps at the core reset's release flops; the ECO closed the same
-  check at the APB reset's.
-- Clock slew: 214 ps at TT against 60 ps. The leaf buffers and clock gates drive up to 24
-  flops each and are too weak for that limit.
-- The clock trunk rule: the detailed router leaves 280 short pieces of trunk nets on M3 to M5,
-  mostly jogs between M6 tracks.
-- Static IR drop of 5.5% (VDD) and 7.4% (VSS) against 2%, and DRC markers from the grid's own
-  via stacks (M8 spacing, V5 to V8 cut spacing).
-- The sign-off check `rtl`: 1,632 registers' next states and 69 SRAM inputs differ from the
-  RTL, and 361 RTL registers have no partner; not yet analysed (runs 10 and 11).
-- Port skew at SS: 78.5 ps against 58.8 ps at `u_core_reset.assert_q[0]`.
+- Hold: the ECO split 63 leaf clock nets for clock slew, and its hold repair could not see
+  the new nets' wires, which it had no parasitics for. Run 12 met hold before the split.
+- DRC V1.M1.EN.1: the router takes the grid's own rail via, whose M1 stays inside the rail,
+  for signal connections too, where its M1 lacks the enclosure the deck wants. Drawn as
+  rectangles, the rail vias broke the power grid analysis (run 13).
+- DRC M8.S.1: 16 markers where two stacks' M8 pads meet a strap at (171.7, 63.6) um.
+- IR drop 2.08% and 2.21% against 2%, worst at clock taps and trunk buffers.
+- Clock trunk layers: 645 pieces off M6 and M7 although the trunks are routed alone with M2
+  to M5 blocked away from their pins; not yet analysed.
+- Data slew (60 pins over 320 ps at SS, mostly scan enable inputs of clock gates) and one
+  capacitance.
+- Clock slew at TT: 85.0 ps against 60 ps on 19 pins, and port skew 0.16 ps over on one port
+  register.
 - The design is about twice the planned 50,000 cells.
-- CI (`make ci`) took 49 minutes from a clean clone on 8 threads, against an aim of 20.
 
 ## Layout of the repository
 
