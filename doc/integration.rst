@@ -108,6 +108,43 @@ Clocks
   between them is needed, and the block synchronizes every crossing itself.
 - The clock trees are inside the block. The Liberty model gives the insertion
   delay from each clock pin, which the chip's clock tree balances against.
+  On the run 14 layout (not signed off) the registers' late clock arrivals
+  are:
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 12 12 16 16 16 16
+
+     * - Clock
+       - Corner
+       - Min
+       - Max
+       - Mean
+       - Spread
+     * - ``clk``
+       - WC
+       - 594 ps
+       - 809 ps
+       - 664 ps
+       - 215 ps
+     * - ``clk``
+       - BC
+       - 397 ps
+       - 535 ps
+       - 440 ps
+       - 138 ps
+     * - ``pclk``
+       - WC
+       - 120 ps
+       - 125 ps
+       - 122 ps
+       - 5 ps
+     * - ``pclk``
+       - BC
+       - 65 ps
+       - 68 ps
+       - 66 ps
+       - 3 ps
 - In scan shift both clocks run at 100 MHz. They can come from one tester
   clock.
 
@@ -247,15 +284,17 @@ Power
 =====
 
 - The block uses M8 and M9 for power only. Its supply pins are the VDD and
-  VSS straps on M9, which run north to south at a pitch of 40 um or less. The
-  chip grid must join every one of them.
+  VSS straps on M9, which run north to south in pairs (VDD beside VSS), one
+  pair every 5 um. The chip grid must join every one of them.
 - Static IR drop inside the block is held to 2% per rail, 14 mV of the 0.7 V
   typical supply, counted from the M9 straps down to the cells, with 2.5 mW
   per SRAM macro and the logic at full traffic. The drop in the chip grid
   down to the straps adds to it, so the chip must keep its own share within
   what remains of its total budget.
 - The power at the workload's activity is given by the sign-off power check
-  and kept in the run records.
+  and kept in the run records: 83.5 mW on the run 14 layout, for which the
+  sign-off IR check read 2.08% on VDD and 2.21% on VSS, over the 2% held to
+  here (not signed off).
 
 
 Hand-off views
