@@ -157,6 +157,11 @@ while the layout flow ran beside it on 8 more:
 | 3 | `ci-early` | 3.2 |
 | all | | 14.1 |
 
+`make signoff` has not been timed as one run. Its stages took, in runs 12 and 14: synthesis
+to placement 30 minutes and the tree with global routing 38 on 8 threads, detailed routing
+with the trunk route 37 and the final stage 8 on 14 threads, the ECO 26 on 14 threads, and
+the whole `signoff run` 32 on 12 threads, about three hours with the extraction for the ECO.
+
 Other targets:
 
 | target | what it does |
