@@ -147,7 +147,8 @@ whose cells are not yet legal. The checks differ from those on a legal placement
 `signoff` fails a job only with SIGNOFF FAIL or ERROR, so a row of the pending list shows as
 open and CI passes.
 
-From a clean clone at commit aeb36ba, CI took 14 minutes on 8 threads, against an aim of 20,
+From a clean clone at commit aeb36ba, CI took 14 minutes on 8 threads, against an aim of 20
+(13.1 minutes at commit 0d87584 with nothing else running),
 while the layout flow ran beside it on 8 more:
 
 | stage | longest job | minutes |
