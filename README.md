@@ -147,9 +147,9 @@ whose cells are not yet legal. The checks differ from those on a legal placement
 `signoff` fails a job only with SIGNOFF FAIL or ERROR, so a row of the pending list shows as
 open and CI passes.
 
-From a clean clone at commit aeb36ba, CI took 14 minutes on 8 threads, against an aim of 20
-(13.1 minutes at commit 0d87584 with nothing else running),
-while the layout flow ran beside it on 8 more:
+From a clean clone, CI took 13.1 minutes on 8 threads at commit 0d87584 with nothing else
+running, against an aim of 20. At commit aeb36ba, with the layout flow beside it on 8 more
+threads, it took 14.1 minutes:
 
 | stage | longest job | minutes |
 |---|---|---|
