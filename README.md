@@ -82,7 +82,8 @@ Open (each with its figure in `signoff/pending`):
 - DRC M8.S.1: 16 markers where two stacks' M8 pads meet a strap at (171.7, 63.6) um.
 - IR drop 2.08% and 2.21% against 2%, worst at clock taps and trunk buffers.
 - Clock trunk layers: 645 pieces off M6 and M7 although the trunks are routed alone with M2
-  to M5 blocked away from their pins; not yet analysed.
+  to M5 blocked away from their pins. The openings around the pins are shared by all trunk
+  nets and widened to 2 um strips, so a trunk can drop into another trunk's opening.
 - Data slew (60 pins over 320 ps at SS, mostly scan enable inputs of clock gates) and one
   capacitance.
 - Clock slew at TT: 85.0 ps against 60 ps on 19 pins, and port skew 0.16 ps over on one port
