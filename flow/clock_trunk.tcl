@@ -61,14 +61,78 @@ if { $::pair_centres == {} } {
   utl::error FLW 977 "No M9 VDD straps found for the trunk buffers"
 }
 
-proc pair_centre { x } {
-  set best [lindex $::pair_centres 0]
-  foreach centre $::pair_centres {
-    if { abs($centre - $x) < abs($best - $x) } {
-      set best $centre
+# A pair serves a buffer only where both of its straps lie over the row, so
+# that the rails of the buffer's row get stacks of both nets beside it, and
+# only once in three rows, since neighbouring rows share a rail. A tap
+# pushed out of an SRAM's halo to a row end, whose VDD strap lay over the
+# SRAM, dropped 14.6 mV on VDD, and two trunk buffers legalized side by side
+# on one rail dropped 15.4 mV on VSS (run 14, against 14 mV).
+set ::row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set ::pair_reach [expr { round(1.8 * $dbu) }]
+set ::pair_spots [dict create]
+
+proc pair_clear { centre row } {
+  set x0 [expr { $centre - $::pair_reach }]
+  set x1 [expr { $centre + $::pair_reach }]
+  set y0 [expr { $::core_y0 + $row * $::row_height }]
+  set y1 [expr { $y0 + $::row_height }]
+  if { $x0 < $::core_x0 || $x1 > $::core_x1 || $y0 < $::core_y0 || $y1 > $::core_y1 } {
+    return 0
+  }
+  foreach box $::macro_boxes {
+    lassign $box bx0 by0 bx1 by1
+    if { $x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0 } {
+      return 0
     }
   }
-  return $best
+  foreach near { -1 0 1 } {
+    if { [dict exists $::pair_spots $centre,[expr { $row + $near }]] } {
+      return 0
+    }
+  }
+  return 1
+}
+
+# The free pair nearest to (x, y) in Manhattan distance; returns the pair's
+# centre and the row's lower edge
+proc pair_spot { x y } {
+  set row [expr { int(($y - $::core_y0) / $::row_height) }]
+  set rows [expr { int(($::core_y1 - $::core_y0) / $::row_height) }]
+  set by_distance [lsort -real -index 0 [lmap centre $::pair_centres {
+    list [expr { abs($centre - $x) }] $centre
+  }]]
+  set best {}
+  set best_distance 1e18
+  foreach entry $by_distance {
+    lassign $entry dx centre
+    if { $dx >= $best_distance } {
+      break
+    }
+    for { set step 0 } { $step < $rows } { incr step } {
+      set dy [expr { $step * $::row_height }]
+      if { $dx + $dy >= $best_distance } {
+        break
+      }
+      set found ""
+      foreach candidate [lsort -unique [list [expr { $row - $step }] [expr { $row + $step }]]] {
+        if { [pair_clear $centre $candidate] } {
+          set found $candidate
+          break
+        }
+      }
+      if { $found != "" } {
+        set best [list $centre $found]
+        set best_distance [expr { $dx + $dy }]
+        break
+      }
+    }
+  }
+  if { $best == {} } {
+    utl::error FLW 978 "No free supply pair near ([expr { $x / $::dbu }], [expr { $y / $::dbu }]) um"
+  }
+  lassign $best centre found
+  dict set ::pair_spots $centre,$found 1
+  return [list $centre [expr { $::core_y0 + $found * $::row_height }]]
 }
 
 # The nearest point to (x, y) in the core and outside every SRAM
@@ -98,10 +162,11 @@ proc free_point { x y } {
 
 # A buffer at (x, y) on input_net, with a new clock net on its output
 proc add_buffer { name master x y input_net } {
-  if { $master == $::trunk_master } {
-    set x [expr { [pair_centre $x] - [$master getWidth] / 2 }]
-  }
   lassign [free_point $x $y] x y
+  if { $master == $::trunk_master } {
+    lassign [pair_spot $x $y] centre y
+    set x [expr { $centre - [$master getWidth] / 2 }]
+  }
   set inst [odb::dbInst_create $::block $master $name]
   set net [odb::dbNet_create $::block "${name}_clk"]
   $net setSigType CLOCK

@@ -154,10 +154,32 @@ set_propagated_clock [all_clocks]
 # Global routing repairs again with its own parasitics.
 source [file join [file dirname [info script]] repair_bounds.tcl]
 estimate_parasitics -placement
+# The flow's own tree script sets the platform's dont-use list, and this
+# stage's script must set it itself. Hold repair alone may use the HB4xp67
+# delay cell.
+set_dont_use $::env(DONT_USE_CELLS)
+
+# CLOCK SLEW AT THE REGISTERS
+# Leaf nets whose registers see more than 50 ps of estimated clock slew at
+# the slow corner are split (clock_split.tcl), three times, so that a half that is
+# still slow is split again. On run 12's tree, 216 of 1,848 leaf nets were
+# over 50 ps; sign-off then found 134 register clock pins over its 60 ps at
+# TT, and the ECO's split on the routed wires (at 70 ps) came too late for
+# timing repair to see it (run 14).
+source [file join [file dirname [info script]] clock_split.tcl]
+foreach pass { 1 2 3 } {
+  set split_nets [split_leaf_nets 50]
+  utl::info FLW 974 "Clock slew, pass $pass: [llength $split_nets] leaf nets split"
+  detailed_placement
+  global_connect
+  estimate_parasitics -placement
+}
 write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
 repair_timing_helper -setup
 report_checks -path_delay max -fields {fanout cap slew} -digits 1
+unset_dont_use [get_lib_cells HB4xp67_ASAP7_75t_*]
 repair_timing_helper -hold
+set_dont_use [get_lib_cells HB4xp67_ASAP7_75t_*]
 report_checks -path_delay min -fields {fanout cap slew} -digits 1
 detailed_placement
 global_connect

@@ -1,10 +1,22 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 
+# CELLS
+# The flow's own stage scripts set the platform's dont-use list, and a run
+# script must set it itself: without it, run 14's repair_design drove long
+# wires with HB1xp67 (wire35413, 32 fF against 23). Hold repair alone may
+# use the HB4xp67 delay cell.
+set_dont_use $::env(DONT_USE_CELLS)
+
 # PARASITICS
 # The sign-off run's own extraction at its slow and fast corners stands in
 # for the flow's one SPEF, read for each corner of the flow. flow.mk copies
-# them in from the last whole sign-off run.
+# them in from the last whole sign-off run. Every net is estimated from
+# placement first, so that repair estimates the nets that it makes: with
+# the extraction alone, run 14's repair timed its new nets without wires and
+# left 60 pins over the slew limit, such as 16 clock-gate scan enables on
+# one BUFx2.
+estimate_parasitics -placement
 foreach { corner file } { WC SS BC FF } {
   set spef [file join $::env(RESULTS_DIR) signoff_$file.spef]
   if { ![file exists $spef] } {
@@ -73,93 +85,28 @@ remove_fillers
 global_route -start_incremental
 
 # CLOCK SLEW AT THE REGISTERS
-# Sign-off allows 60 ps of clock slew at TT. A leaf net whose registers see
-# more than 70 ps at the slow corner is split: the half of its registers
-# farther from the driver moves behind a BUFx4 at that half's centre.
-# Timing repair below then sees the later clock of those registers.
-proc register_clock_sinks { net } {
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] && [[$iterm getMTerm] getSigType] == "CLOCK"
-         && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]] } {
-      lassign [$iterm getAvgXY] found x y
-      lappend sinks [list $iterm $x $y]
-    }
+# The tree stage splits the leaf nets whose registers see too slow a clock
+# on estimated wires; here the same split runs on the routed parasitics.
+# Sign-off's extraction has no wires for the new nets, so every net is
+# estimated from placement and the extraction read again over it: the new
+# nets keep their estimates. Run 14 split 63 nets after reading the
+# extraction alone, timed them without wires, and missed hold by 30 ps.
+source [file join [file dirname [info script]] clock_split.tcl]
+set split_nets [split_leaf_nets 70]
+utl::info FLW 984 "ECO: [llength $split_nets] leaf clock nets split for clock slew"
+if { $split_nets != {} } {
+  estimate_parasitics -placement
+  foreach { corner file } { WC SS BC FF } {
+    read_spef -corner $corner [file join $::env(RESULTS_DIR) signoff_$file.spef]
   }
-  return $sinks
 }
-
-proc worst_clock_slew { sinks } {
-  set worst 0
-  foreach sink $sinks {
-    set iterm [lindex $sink 0]
-    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    foreach property { slew_max_rise slew_max_fall } {
-      set worst [expr { max($worst, [get_property $pin $property]) }]
-    }
-  }
-  return $worst
-}
-
-set split_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set splits 0
-foreach driver [$block getInsts] {
-  set master [[$driver getMaster] getName]
-  if { [string match ICG* $master] } {
-    set output [$driver findITerm GCLK]
-  } elseif { [string match clkbuf_leaf* [$driver getName]] } {
-    set output [$driver findITerm Y]
-  } else {
-    continue
-  }
-  set net [$output getNet]
-  if { $net == "NULL" } {
-    continue
-  }
-  set sinks [register_clock_sinks $net]
-  if { [llength $sinks] < 2 || [worst_clock_slew $sinks] <= 70 } {
-    continue
-  }
-  set xs [lsort -integer [lmap sink $sinks { lindex $sink 1 }]]
-  set ys [lsort -integer [lmap sink $sinks { lindex $sink 2 }]]
-  set axis [expr { [lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2 }]
-  set sorted [lsort -integer -index $axis $sinks]
-  set half [expr { [llength $sorted] / 2 }]
-  set low [lrange $sorted 0 [expr { $half - 1 }]]
-  set high [lrange $sorted $half end]
-  lassign [$output getAvgXY] found dx dy
-  set driver_position [expr { $axis == 1 ? $dx : $dy }]
-  set low_end [lindex $low 0 $axis]
-  set high_end [lindex $high end $axis]
-  set far [expr { abs($high_end - $driver_position) >= abs($driver_position - $low_end) ? $high : $low }]
-  set sum_x 0
-  set sum_y 0
-  foreach sink $far {
-    set sum_x [expr { $sum_x + [lindex $sink 1] }]
-    set sum_y [expr { $sum_y + [lindex $sink 2] }]
-  }
-  set name "[$driver getName]_split"
-  set buffer [odb::dbInst_create $block $split_master $name]
-  set split_net [odb::dbNet_create $block "${name}_clk"]
-  $split_net setSigType CLOCK
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $split_net
-  foreach sink $far {
-    set iterm [lindex $sink 0]
-    $iterm disconnect
-    $iterm connect $split_net
-  }
-  $buffer setLocation [expr { $sum_x / [llength $far] }] [expr { $sum_y / [llength $far] }]
-  $buffer setPlacementStatus PLACED
-  incr splits
-}
-utl::info FLW 984 "ECO: $splits leaf clock nets split for clock slew"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 # Slew first: the routed wires left pins over the 320 ps limit that
 # repair_design had met on global-route parasitics.
 repair_design -verbose
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 2000 -verbose
+unset_dont_use [get_lib_cells HB4xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 10 -max_passes 2000 -verbose
 
 detailed_placement

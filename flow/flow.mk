@@ -44,7 +44,7 @@ FLOW_PLACE_INPUTS := $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan
 FLOW_LAYOUT_CONFIG := $(FLOW_CONFIG) $(FLOW_ROOT)/flow/layout.mk $(FLOW_ROOT)/flow/rules.tcl \
   $(FLOW_ROOT)/flow/supply_connect.tcl $(FLOW_FUNC_SDC)
 FLOW_CTS_INPUTS := $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(FLOW_LAYOUT_CONFIG) \
-  $(addprefix $(FLOW_ROOT)/flow/,cts.tcl cts_pre.tcl clock_trunk.tcl scan_stitch.tcl clock_gates.tcl \
+  $(addprefix $(FLOW_ROOT)/flow/,cts.tcl cts_pre.tcl clock_trunk.tcl scan_stitch.tcl clock_gates.tcl clock_split.tcl \
   cts_post.tcl repair_bounds.tcl)
 FLOW_GRT_INPUTS := $(FLOW_RESULTS)/4_cts.odb $(FLOW_LAYOUT_CONFIG) $(FLOW_ROOT)/flow/grt_pre.tcl \
   $(FLOW_ROOT)/flow/repair_bounds.tcl

@@ -42,13 +42,19 @@ proc free_tracks { pattern low high reference } {
 
 # The kit's VIA12 reaches 2 nm beyond the 18 nm rail on M1, and the
 # detailed router cannot clear the corner spacing that this leaves to the
-# cells' M1 pins. The rail via keeps its M1 inside the rail.
+# cells' M1 pins. The rail via keeps its M1 inside the rail. It has two cuts
+# along the rail, 18 nm apart (V1.S.1), under an M2 bar that reaches 5 nm
+# beyond them (V1.M2.EN.2): the router offers only single-cut vias at cell
+# pins, and with one cut it took this via for 46,248 signal connections,
+# where its M1 lacks the enclosure of V1.M1.EN.1 (run 12). The second cut
+# also halves the rail via's resistance.
 set ::rail_via [$block findVia rail_via12]
 if { $::rail_via == "NULL" } {
   set ::rail_via [odb::dbVia_create $block rail_via12]
-  odb::dbBox_create $::rail_via [$tech findLayer M1] -9 -9 9 9
-  odb::dbBox_create $::rail_via [$tech findLayer V1] -9 -9 9 9
-  odb::dbBox_create $::rail_via [$tech findLayer M2] -11 -9 11 9
+  odb::dbBox_create $::rail_via [$tech findLayer M1] -27 -9 27 9
+  odb::dbBox_create $::rail_via [$tech findLayer V1] -27 -9 -9 9
+  odb::dbBox_create $::rail_via [$tech findLayer V1] 9 -9 27 9
+  odb::dbBox_create $::rail_via [$tech findLayer M2] -32 -9 32 9
 }
 
 set ::m3 [track_pattern M3 x]
@@ -77,19 +83,23 @@ foreach net_name { VDD VSS } {
 }
 
 # Where the stack can end at (x, y): M8 if a strap of its own net holds the
-# M8 via, M9 if the M8 pad keeps clear of the other net's straps, else none.
+# M8 via, M9 if the M8 pad keeps clear of every strap, else none. A pad
+# beside a strap of its own net is as much a spacing error as one beside the
+# other net's: runs 12 and 14 had 16 M8.S.1 markers where pads lay 32 nm
+# from a strap of their net.
 proc stack_top { straps net y } {
-  set other [expr { $net == "VDD" ? "VSS" : "VDD" }]
   foreach span [dict get $straps $net,M8] {
     lassign $span low high
     if { $y - 40 >= $low && $y + 40 <= $high } {
       return M8
     }
   }
-  foreach span [dict get $straps $other,M8] {
-    lassign $span low high
-    if { $y + 60 > $low && $y - 60 < $high } {
-      return none
+  foreach owner { VDD VSS } {
+    foreach span [dict get $straps $owner,M8] {
+      lassign $span low high
+      if { $y + 60 > $low && $y - 60 < $high } {
+        return none
+      }
     }
   }
   return M9
@@ -203,7 +213,7 @@ proc rail_stack { swire x7 y y6 top } {
   set x5 [nearest_track $::m5 $x7]
   set y4 [nearest_track $::m4 $y]
   add_via $swire rail_via12 $x3 $y
-  add_track_wire $swire M2 horizontal $y $x3 $x3 9 20 40
+  add_track_wire $swire M2 horizontal $y $x3 $x3 9 32 64
   add_via $swire VIA23 $x3 $y
   add_track_wire $swire M3 vertical $x3 $y $y4 9 17 40
   add_via $swire VIA34 $x3 $y4

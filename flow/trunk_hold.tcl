@@ -148,8 +148,14 @@ proc route_trunks_alone { route_args } {
     $net clearGuides
     $net setSpecial
   }
+  # Each pin's opening reaches 0.6 um beyond it and is cut from strips one
+  # row high, so an opening ends within 0.87 um of its pin, inside the 1 um
+  # that the rule report allows a trunk below M6 around its own pins. With
+  # 0.8 um and strips of 2 um, openings merged into bands that the trunks
+  # used for jogs, also around other trunks' pins (645 pieces, run 12).
   set dbu [$block getDbUnitsPerMicron]
-  set obstructions [block_lower_layers $trunks [expr { round(0.8 * $dbu) }] [expr { 2 * $dbu }]]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set obstructions [block_lower_layers $trunks [expr { round(0.6 * $dbu) }] $row_height]
   utl::info FLW 990 "Clock trunks: [llength $trunks] nets routed alone,\
     [llength $obstructions] obstructions on M2 to M5"
   detailed_route {*}$route_args
