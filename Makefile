@@ -135,15 +135,19 @@ signoff: flow-final
 # GDS, LEF, Liberty at the slow and fast corners, netlist, scan DEF, SPEF and
 # the SDC of each mode, then their check against the final database, the
 # netlist and the port timing that the last whole sign-off run wrote for the
-# functional mode at SS.
+# functional mode at SS. The views come from the layout that the last
+# `make signoff` judged, the ECO's, with that run's extraction.
 VIEWS_PORT_TIMING := $(FLOW_ROOT)/build/signoff/rosefinch_pfs/timing/func/SS/sta.tsv
+VIEWS_VARIANT ?= eco
+VIEWS_DB := $(FLOW_BUILD)/results/asap7/rosefinch_pfs/$(VIEWS_VARIANT)/6_final.odb
 
-views: flow-views
+views:
+	$(MAKE) --no-print-directory flow-views FLOW_VARIANT=$(VIEWS_VARIANT)
 	mkdir -p $(FINAL_REPORTS)
-	set -o pipefail; VIEWS_DIR=$(FLOW_VIEWS) VIEWS_DB=$(FLOW_RESULTS)/6_final.odb \
+	set -o pipefail; VIEWS_DIR=$(FLOW_VIEWS) VIEWS_DB=$(VIEWS_DB) \
 	  VIEWS_PORT_TIMING=$(VIEWS_PORT_TIMING) openroad -python -exit -no_init -no_splash scripts/check_views.py \
 	  | tee $(FINAL_REPORTS)/views_check.log
 
 # The views check must fail on each of its bad inputs
 views-faults:
-	tests/views_bad_input.sh $(FLOW_VIEWS) $(FLOW_RESULTS)/6_final.odb $(VIEWS_PORT_TIMING)
+	tests/views_bad_input.sh $(FLOW_VIEWS) $(VIEWS_DB) $(VIEWS_PORT_TIMING)

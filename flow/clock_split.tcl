@@ -67,9 +67,13 @@ proc split_leaf_nets { limit } {
       set sum_x [expr { $sum_x + [lindex $sink 1] }]
       set sum_y [expr { $sum_y + [lindex $sink 2] }]
     }
+    # A driver split in an earlier pass has a split buffer of that name
     set name "[$driver getName]_split"
-    if { [$block findInst $name] != "NULL" } {
-      set name "${name}_again"
+    set base $name
+    set count 1
+    while { [$block findInst $name] != "NULL" || [$block findNet "${name}_clk"] != "NULL" } {
+      incr count
+      set name "${base}$count"
     }
     set buffer [odb::dbInst_create $block $split_master $name]
     set split_net [odb::dbNet_create $block "${name}_clk"]

@@ -180,21 +180,31 @@ flow-eco: $(FLOW_STAMPS)/final.done
 
 # HAND-OFF VIEWS
 # Each corner's Liberty is written in a session of its own, and the slow
-# corner's session also writes the netlist, the LEF and the scan DEF. The kit
-# has one set of RC rules, so one SPEF serves both corners.
+# corner's session also writes the netlist, the LEF and the scan DEF. The
+# parasitics are the last whole sign-off run's extraction of the same layout,
+# SS for the slow session and FF for the fast one, and go into the views
+# too. Each mode's constraints are written as plain SDC in a session of
+# their own (views_sdc.tcl).
 FLOW_VIEWS := $(FLOW_ROOT)/build/views
+FLOW_VIEWS_SPEF ?= $(FLOW_ROOT)/build/signoff/rosefinch_pfs/parasitics
 .PHONY: flow-views
-flow-views: $(FLOW_STAMPS)/final.done
+flow-views:
+	test -f $(FLOW_RESULTS)/6_final.odb
+	test -f $(FLOW_VIEWS_SPEF)/SS.spef -a -f $(FLOW_VIEWS_SPEF)/FF.spef
 	rm -rf $(FLOW_VIEWS)
 	mkdir -p $(FLOW_VIEWS)
-	for corner in WC BC; do \
-	  $(FLOW_LAYOUT_ORFS) CORNERS=$$corner VIEWS_DIR=$(FLOW_VIEWS) run \
+	for pair in WC:SS BC:FF; do \
+	  corner=$${pair%:*}; spef=$${pair#*:}; \
+	  $(FLOW_LAYOUT_ORFS) CORNERS=$$corner VIEWS_DIR=$(FLOW_VIEWS) VIEWS_SPEF=$(FLOW_VIEWS_SPEF)/$$spef.spef run \
 	    RUN_SCRIPT=$(FLOW_ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	  cp $(FLOW_VIEWS_SPEF)/$$spef.spef $(FLOW_VIEWS)/rosefinch_pfs_$$spef.spef || exit 1; \
+	done
+	for mode in func shift; do \
+	  $(FLOW_LAYOUT_ORFS) CORNERS=WC VIEWS_DIR=$(FLOW_VIEWS) VIEWS_SPEF=$(FLOW_VIEWS_SPEF)/SS.spef VIEWS_MODE=$$mode \
+	    VIEWS_MODE_SDC=$(FLOW_ROOT)/flow/constraints/rosefinch_pfs_$$mode.sdc run \
+	    RUN_SCRIPT=$(FLOW_ROOT)/flow/views_sdc.tcl RUN_LOG_NAME_STEM=views_sdc_$$mode || exit 1; \
 	done
 	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_VIEWS)/rosefinch_pfs.gds
-	cp $(FLOW_RESULTS)/6_final.spef $(FLOW_VIEWS)/rosefinch_pfs.spef
-	cp $(FLOW_ROOT)/flow/constraints/rosefinch_pfs_func.sdc $(FLOW_ROOT)/flow/constraints/rosefinch_pfs_shift.sdc \
-	  $(FLOW_VIEWS)/
 
 # REPORTS ON THE PLACED DATABASE
 # These read the database as it stands, without running the flow first.

@@ -32,7 +32,7 @@ set_clock_latency -source 0 [all_clocks]
 # PARASITICS
 source $::env(LAYER_PARASITICS_FILE)
 if { $stage == "6_final" } {
-  read_spef $::env(RESULTS_DIR)/6_final.spef
+  read_spef $::env(VIEWS_SPEF)
 } else {
   estimate_parasitics -placement
 }
