@@ -811,6 +811,36 @@ def check_arcs(liberty, timing, drive):
             len(compared), tally, TOLERANCE_PS, early, late, summary))
 
 
+# SDC
+# Each mode's constraints must stand alone: no source command and no path
+# into a tool's installation, both clocks defined, and every port that they
+# name a port of the netlist.
+MODES = ("func", "shift")
+
+
+def check_sdc(mode, path, ports):
+    text = path.read_text()
+    problems = []
+    commands = [line.strip() for line in text.splitlines() if line.strip() and not line.strip().startswith("#")]
+    for line in commands:
+        if line.split()[0] == "source" or "/opt/" in line:
+            problems.append("depends on another file: %s" % line[:80])
+    for clock in ("clk", "pclk"):
+        if not any(line.startswith("create_clock") and "get_ports {%s}" % clock in line for line in commands):
+            problems.append("no create_clock on port %s" % clock)
+    named = set()
+    for group in re.findall(r"get_ports \{([^}]*)\}", text):
+        named.update(group.split())
+    unknown = sorted(name for name in named if name not in ports)
+    if unknown:
+        problems.append("%d ports not in the netlist: %s" % (len(unknown), listing(unknown)))
+    if problems:
+        fail("sdc %s: %s" % (mode, listing(problems)))
+    else:
+        passed("sdc %s: %d commands, clocks clk and pclk, %d ports named, all in the netlist"
+               % (mode, len(commands), len(named)))
+
+
 # INPUTS
 def main():
     views = Path(os.environ.get("VIEWS_DIR", ROOT / "build" / "views"))
@@ -856,6 +886,15 @@ def main():
     for corner, liberty in libraries.items():
         if liberty is not None and ports is not None:
             check_liberty(corner, liberty, ports)
+    for mode in MODES:
+        sdc_path = views / ("%s_%s.sdc" % (TOP, mode))
+        if not sdc_path.is_file():
+            fail("sdc %s missing: %s" % (mode, sdc_path))
+        elif ports is not None:
+            try:
+                check_sdc(mode, sdc_path, ports)
+            except (OSError, UnicodeDecodeError, IndexError) as error:
+                fail("sdc %s unreadable: %s" % (mode, error))
     if libraries["SS"] is not None and timing is not None:
         drive = PortDrive(libraries["SS"], timing, kit)
         try:

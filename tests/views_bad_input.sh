@@ -83,7 +83,8 @@ for case in moved_pin:rosefinch_pfs.lef:'lef pins: 1 of .* pin noc_rsp_data\[100
             low_outline:rosefinch_pfs.lef:'lef size' \
             missing_pin:rosefinch_pfs_SS.lib:'liberty SS pins: 1 differ .* lmem_wr_ready missing' \
             turned_pin:rosefinch_pfs_FF.lib:'liberty FF pins: 1 differ .* apb_pready is input' \
-            garbled:rosefinch_pfs_SS.lib:'liberty SS: .*unparsed statement'; do
+            garbled:rosefinch_pfs_SS.lib:'liberty SS: .*unparsed statement' \
+            sourcing_sdc:rosefinch_pfs_func.sdc:'sdc func: depends on another file'; do
   name=${case%%:*}
   rest=${case#*:}
   file=${rest%%:*}

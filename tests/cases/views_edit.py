@@ -46,6 +46,10 @@ elif mode == "fast_as_slow":
     replace(r"nom_temperature( *): [^;]*;", r"nom_temperature\1: 100.0;")
     replace(r"nom_voltage( *): [^;]*;", r"nom_voltage\1: 0.63;")
 
+# SDC: the constraints as written in the flow, sourcing the sign-off helper
+elif mode == "sourcing_sdc":
+    text = "source /opt/signoff/sdc.tcl\n" + text
+
 else:
     sys.exit("unknown mode %s" % mode)
 
