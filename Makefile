@@ -124,7 +124,7 @@ own-check-faults:
 # any failure fails.
 signoff: flow-final
 	signoff run $(CONFIG) -j 12 --only parasitics --out $(FLOW_ECO_INPUT) || test -f $(FLOW_ECO_SPEF)/SS.spef
-	$(MAKE) --no-print-directory flow-eco
+	$(MAKE) --no-print-directory flow-eco-only
 	status=0; \
 	signoff run $(CONFIG) -j 12 -D variant=eco --record || status=1; \
 	$(MAKE) --no-print-directory own-checks FLOW_VARIANT=eco || status=1; \

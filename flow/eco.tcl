@@ -109,6 +109,44 @@ repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 2000 -verbose
 unset_dont_use [get_lib_cells HB4xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 10 -max_passes 2000 -verbose
 
+# HOLD LEFT BY REPAIR
+# Hold repair can stall on single endpoints and stop with RSZ-0064: after
+# the tree of run 18 it stayed at -58 ps on one scan input for over 12,000
+# iterations while it mended the others. Each endpoint still under the
+# margin gets a delay cell right at its pin, once a round, where its setup
+# slack allows it, and the round is timed again.
+set delay_cell [lindex [get_lib_cells HB4xp67_ASAP7_75t_L] 0]
+set mended 0
+for { set round 1 } { $round <= 4 } { incr round } {
+  # The paths go stale at the first edit, so their endpoints are read first
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 10] {
+    lappend endpoints [get_full_name [get_property $path endpoint]]
+  }
+  set count 0
+  foreach name $endpoints {
+    # An output port's hold is the parent's to mend
+    if { [catch { lindex [get_pins $name] 0 } pin] || $pin == "" } {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if { $iterm == "NULL" || [catch { expr { [get_property $pin slack_max] >= 60 } } room] || !$room } {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    incr mended
+    insert_buffer -buffer_cell $delay_cell -net [get_nets -of_objects $pin] -load_pins $pin \
+      -location [list [expr { $x / 1000.0 }] [expr { $y / 1000.0 }]] \
+      -buffer_name hold_mend_$mended -net_name hold_mend_${mended}_net
+    incr count
+  }
+  utl::info FLW 979 "ECO: hold round $round, $count delay cells at endpoints under the margin"
+  if { $count == 0 } {
+    break
+  }
+}
+report_worst_slack -min -digits 1
+
 detailed_placement
 global_connect
 foreach inst $trunk_cells {

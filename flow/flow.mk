@@ -168,8 +168,16 @@ $(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.hash
 FLOW_ECO_RESULTS := $(FLOW_BUILD)/results/asap7/rosefinch_pfs/eco
 FLOW_ECO_INPUT ?= $(FLOW_ROOT)/build/signoff/eco_input
 FLOW_ECO_SPEF := $(FLOW_ECO_INPUT)/parasitics
-.PHONY: flow-eco
+# flow-eco-only runs on the routed database as it stands: `make signoff`
+# builds the flow first and then calls it, so that a stage script edited
+# while the flow runs cannot start the flow again from that stage before the
+# ECO (which happened in run 18).
+.PHONY: flow-eco flow-eco-only
 flow-eco: $(FLOW_STAMPS)/final.done
+	$(MAKE) --no-print-directory flow-eco-only
+
+flow-eco-only:
+	test -f $(FLOW_RESULTS)/6_final.odb
 	mkdir -p $(FLOW_ECO_RESULTS)
 	cp $(addprefix $(FLOW_RESULTS)/6_final.,odb sdc spef) $(FLOW_ECO_RESULTS)/
 	cp $(FLOW_ECO_SPEF)/SS.spef $(FLOW_ECO_RESULTS)/signoff_SS.spef
