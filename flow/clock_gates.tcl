@@ -8,24 +8,35 @@
 # longer side, since groups taken in x order alone spanned the whole band and
 # their wires gave the flops up to 214 ps of clock slew at the typical
 # corner, against 60 ps allowed.
+#
+# A group is also split while its longer side exceeds group_span. The gates
+# of the reorder buffer's sideband entries drive flops scattered over the
+# banks: groups of 12 spanned up to 50 um, and the leaf splits that then
+# brought their clock slew down chained up to three buffers behind the gate,
+# which clocked those flops 200 ps after their scan neighbours (run 18,
+# after the tree: hold -58 ps that repair could not mend).
 set block [ord::get_db_block]
 set group_size 12
+set group_span [expr { 25 * [$block getDbUnitsPerMicron] }]
 set cloned 0
 set added 0
 
 # Loads {iterm x y} split at the median of their longer side until each
-# group has at most limit members
-proc bisect { loads limit } {
-  if { [llength $loads] <= $limit } {
-    return [list $loads]
-  }
+# group has at most limit members and, if span is given, no side longer
+# than span
+proc bisect { loads limit { span 0 } } {
   set xs [lsort -real [lmap load $loads { lindex $load 1 }]]
   set ys [lsort -real [lmap load $loads { lindex $load 2 }]]
-  set axis [expr { [lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2 }]
+  set width [expr { [lindex $xs end] - [lindex $xs 0] }]
+  set height [expr { [lindex $ys end] - [lindex $ys 0] }]
+  if { [llength $loads] <= 1 || ([llength $loads] <= $limit && ($span == 0 || max($width, $height) <= $span)) } {
+    return [list $loads]
+  }
+  set axis [expr { $width >= $height ? 1 : 2 }]
   set sorted [lsort -real -index $axis $loads]
   set half [expr { [llength $sorted] / 2 }]
-  return [concat [bisect [lrange $sorted 0 [expr { $half - 1 }]] $limit] \
-    [bisect [lrange $sorted $half end] $limit]]
+  return [concat [bisect [lrange $sorted 0 [expr { $half - 1 }]] $limit $span] \
+    [bisect [lrange $sorted $half end] $limit $span]]
 }
 
 foreach gate [$block getInsts] {
@@ -43,11 +54,12 @@ foreach gate [$block getInsts] {
       lappend sinks [list $iterm $x $y]
     }
   }
-  if { [llength $sinks] <= $group_size } {
+  set groups [bisect $sinks $group_size $group_span]
+  if { [llength $groups] == 1 } {
     continue
   }
   set group 0
-  foreach members [bisect $sinks $group_size] {
+  foreach members $groups {
     set sum_x 0
     set sum_y 0
     foreach member $members {
@@ -80,4 +92,5 @@ foreach gate [$block getInsts] {
   }
   incr cloned
 }
-utl::info FLW 965 "Clock gates: $cloned cloned into $added more, at most $group_size flops each"
+utl::info FLW 965 "Clock gates: $cloned cloned into $added more, at most $group_size flops each,\
+  spanning at most [expr { $group_span / [$block getDbUnitsPerMicron] }] um"

@@ -204,7 +204,7 @@ proc centre { loads } {
 proc add_leaves { prefix flops } {
   set buffers {}
   set index 0
-  foreach group [bisect $flops $::leaf_limit] {
+  foreach group [bisect $flops $::leaf_limit [expr { 20 * $::dbu }]] {
     set master [$::db findMaster [expr { [llength $group] > 12 ? "BUFx4_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L" }]]
     lassign [centre $group] x y
     set net [add_buffer "clkbuf_leaf_${prefix}_$index" $master $x $y "NULL"]
