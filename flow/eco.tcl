@@ -17,6 +17,14 @@ set_dont_use $::env(DONT_USE_CELLS)
 # left 60 pins over the slew limit, such as 16 clock-gate scan enables on
 # one BUFx2.
 estimate_parasitics -placement
+# The port budgets count from the registers' mean clock arrival, which the
+# constraints written at the tree stage took from that stage's tree. They
+# are read again here, ahead of the extraction: with the tree stage's
+# reference, run 18's ECO met hold at the scan outputs by its own count,
+# and sign-off found 7 of them short by up to 9.6 ps.
+set ::clock_tree_built 1
+source $::env(FUNC_SDC_FILE)
+set_propagated_clock [all_clocks]
 foreach { corner file } { WC SS BC FF } {
   set spef [file join $::env(RESULTS_DIR) signoff_$file.spef]
   if { ![file exists $spef] } {
@@ -103,8 +111,9 @@ if { $split_nets != {} } {
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 # Slew first: the routed wires left pins over the 320 ps limit that
-# repair_design had met on global-route parasitics.
-repair_design -verbose
+# repair_design had met on global-route parasitics. It keeps 5% of margin,
+# since run 18 left 3 pins at 320.6 ps.
+repair_design -slew_margin 5 -cap_margin 5 -verbose
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 2000 -verbose
 unset_dont_use [get_lib_cells HB4xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 10 -max_passes 2000 -verbose
@@ -181,6 +190,7 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 980 "ECO: $changed nets to route again"
+
 global_route -end_incremental
 
 # DETAILED ROUTING OF THE CHANGED NETS

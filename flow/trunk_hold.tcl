@@ -174,6 +174,17 @@ proc route_trunks_alone { route_args } {
       $guide setIsConnectedToTerm $on_term
     }
   }
+
+  # Trunks that strayed into other trunks' openings are routed again
+  for { set round 1 } { $round <= 2 } { incr round } {
+    set strays [stray_trunks $trunks [expr { round(1.0 * $dbu) }]]
+    if { $strays == {} } {
+      break
+    }
+    route_stray_trunks $strays $route_args
+  }
+  utl::info FLW 987 "Clock trunks: [llength [stray_trunks $trunks [expr { round(1.0 * $dbu) }]]] nets\
+    with pieces off M6 and M7 away from their pins after the trunk route"
 }
 
 # Holds the routed trunks as special wires
@@ -205,4 +216,183 @@ proc release_trunks { } {
     $wire attach $net
   }
   utl::info FLW 992 "Clock trunks: [dict size $::trunk_wires] nets released"
+}
+
+# STRAY TRUNK PIECES
+# With every trunk routed at once, a trunk still drops below M6 for a jog in
+# another trunk's opening, far from its own pins (657 pieces in run 18, with
+# openings of pin size). Such a trunk is routed again with only its own
+# openings: the strays are grouped so that no two in a group have openings
+# within 2 um of each other, and each group is routed alone, the other
+# trunks held and the signal nets set aside.
+
+proc trunk_pin_boxes { net } {
+  set boxes {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $boxes
+}
+
+# Trunk nets with a wire piece off M6 and M7, vias aside, that does not lie
+# within reach of one of the net's own pins
+proc stray_trunks { trunks reach } {
+  set strays {}
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set iterator [odb::dbWirePathItr]
+  foreach net $trunks {
+    set wire [$net getWire]
+    if { $wire == "NULL" } {
+      continue
+    }
+    set pins [trunk_pin_boxes $net]
+    set stray 0
+    $iterator begin $wire
+    while { !$stray && [$iterator getNextPath $path] } {
+      while { [$iterator getNextShape $path_shape] } {
+        set shape [$path_shape cget -shape]
+        if { [$shape isVia] || [[$shape getTechLayer] getName] in { M6 M7 } } {
+          continue
+        }
+        set near 0
+        foreach pin $pins {
+          lassign $pin u1 v1 u2 v2
+          if { [$shape xMin] >= $u1 - $reach && [$shape xMax] <= $u2 + $reach \
+            && [$shape yMin] >= $v1 - $reach && [$shape yMax] <= $v2 + $reach } {
+            set near 1
+            break
+          }
+        }
+        if { !$near } {
+          set stray 1
+          break
+        }
+      }
+    }
+    if { $stray } {
+      lappend strays $net
+    }
+  }
+  return $strays
+}
+
+# Nets split into groups whose pins' openings keep apart by gap
+proc apart_groups { nets reach gap } {
+  set groups {}
+  set group_windows {}
+  foreach net $nets {
+    set windows [lmap box [trunk_pin_boxes $net] {
+      lassign $box x1 y1 x2 y2
+      list [expr { $x1 - $reach - $gap }] [expr { $y1 - $reach - $gap }] \
+        [expr { $x2 + $reach + $gap }] [expr { $y2 + $reach + $gap }]
+    }]
+    set placed 0
+    for { set index 0 } { $index < [llength $groups] && !$placed } { incr index } {
+      set clash 0
+      foreach window $windows {
+        lassign $window a1 b1 a2 b2
+        foreach other [lindex $group_windows $index] {
+          lassign $other c1 d1 c2 d2
+          if { $a1 < $c2 && $a2 > $c1 && $b1 < $d2 && $b2 > $d1 } {
+            set clash 1
+            break
+          }
+        }
+        if { $clash } {
+          break
+        }
+      }
+      if { !$clash } {
+        lset groups $index [concat [lindex $groups $index] [list $net]]
+        lset group_windows $index [concat [lindex $group_windows $index] $windows]
+        set placed 1
+      }
+    }
+    if { !$placed } {
+      lappend groups [list $net]
+      lappend group_windows $windows
+    }
+  }
+  return $groups
+}
+
+# Routes the given trunk nets (which have guides) again, group by group.
+# Pin access must have been found for every net before.
+proc route_stray_trunks { strays route_args } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr { round(0.6 * $dbu) }]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set trunks [trunk_nets]
+  set groups [apart_groups $strays $reach [expr { 2 * $dbu }]]
+  utl::info FLW 988 "Clock trunks: [llength $strays] nets with pieces off M6 and M7 away from their pins,\
+    routed again in [llength $groups] groups"
+  foreach group $groups {
+    # The other trunks are held as special wires
+    set held [dict create]
+    foreach net $trunks {
+      if { $net in $group || [$net getWire] == "NULL" } {
+        continue
+      }
+      wire_to_special $net
+      set wire [$net getWire]
+      $wire detach
+      dict set held $net $wire
+      $net setSpecial
+    }
+    # The signal nets give up their guides for this route
+    set others [dict create]
+    foreach net [$block getNets] {
+      if { [$net getSigType] in { POWER GROUND } || [$net isSpecial] || $net in $trunks } {
+        continue
+      }
+      set guides {}
+      foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] \
+          [$box xMax] [$box yMax] [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+      }
+      dict set others $net $guides
+      $net clearGuides
+      $net setSpecial
+    }
+    foreach net $group {
+      set wire [$net getWire]
+      if { $wire != "NULL" } {
+        odb::dbWire_destroy $wire
+      }
+    }
+    set obstructions [block_lower_layers $group $reach $row_height]
+    detailed_route {*}$route_args
+    foreach obstruction $obstructions {
+      odb::dbObstruction_destroy $obstruction
+    }
+    set rect [odb::Rect]
+    dict for {net guides} $others {
+      $net clearSpecial
+      foreach entry $guides {
+        lassign $entry layer via_layer x1 y1 x2 y2 congested jumper on_term
+        $rect init $x1 $y1 $x2 $y2
+        set guide [odb::dbGuide_create $net $layer $via_layer $rect $congested]
+        $guide setIsJumper $jumper
+        $guide setIsConnectedToTerm $on_term
+      }
+    }
+    dict for {net wire} $held {
+      foreach swire [$net getSWires] {
+        odb::dbSWire_destroy $swire
+      }
+      $net clearSpecial
+      $wire attach $net
+    }
+  }
 }
