@@ -37,8 +37,13 @@ proc delay_early_port_registers { clock_name limit } {
   set mean [expr { $sum / $count }]
   set early [dict create]
   dict for {inst name} [port_registers] {
+    # Flops only: a clock gate's enable is a port path's end too, and the
+    # gate hangs on a tap, whose net the ECO keeps as it is
+    if { ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]] } {
+      continue
+    }
     set iterm [$inst findITerm CLK]
-    if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
+    if { $iterm == "NULL" || [$iterm getNet] == "NULL" || [[$iterm getNet] isDoNotTouch] } {
       continue
     }
     set pin [get_pins "$name/CLK"]
