@@ -1,0 +1,128 @@
+Runs 18 to 21: rail via, supply pairs, leaf splits, port registers
+==================================================================
+
+Run 18 is the flow from the floorplan to GDS at commit 9d915ac, on run
+12's netlist (synthesis did not change), with the ECO stage of commit
+7e95367 and its whole ``signoff run`` (recorded). Runs 19 and 20 are later
+ECO stages on run 18's routed database, each with a whole ``signoff run``.
+Run 21 is the tree stage of commit c2a53c4, judged at global route, and its
+route stage with the stray trunk pass of commit 0d9248b.
+
+Changes of run 18 and what they were for
+----------------------------------------
+
+- Rail via with two cuts (flow/power_stacks.tcl). The router offers only
+  single-cut vias at cell pins, so it stops taking the grid's rail via for
+  signal connections, whose M1 lacked the enclosure of V1.M1.EN.1 (354
+  markers in run 14). The cuts lie 18 nm apart along the rail (V1.S.1)
+  under an M2 bar that reaches 5 nm beyond them (V1.M2.EN.2).
+- M8 pads of the stacks keep 40 nm from straps of either net. The 16
+  M8.S.1 markers of runs 12 and 14 were pads 32 nm from a strap of their
+  own net, which the old test did not look at.
+- Trunk buffers on free supply pairs (flow/clock_trunk.tcl). Each BUFx12
+  sits under an M9 pair whose two straps both lie over its row, one per
+  pair in three rows. Run 14's worst IR cells were a tap pushed out of an
+  SRAM halo to a row end whose VDD strap lay over the SRAM (14.6 mV), and
+  two trunk buffers legalized side by side on one rail (15.4 mV on VSS).
+- Leaf splits at the tree stage (flow/clock_split.tcl, three passes at 50
+  ps of estimated slew at SS): 219, 77 and 41 nets. The ECO's own split at
+  70 ps now finds 6.
+- Pin-sized openings for the trunk route (0.6 um around each pin, one row
+  high).
+- The platform's dont-use list in the project's own tree and ECO scripts;
+  hold repair alone may use HB4xp67. Run 14's ECO had driven long wires
+  with HB1xp67.
+- The ECO estimates every net from placement before it reads sign-off's
+  extraction, so that repair estimates the nets it makes, and it mends
+  endpoints that hold repair leaves under the margin with a delay cell at
+  the pin (up to four rounds).
+
+Run 18: the flow
+----------------
+
+The floorplan placed 71,685 supply stacks with no rail or stripe left
+without one. After the tree stage setup read -51.0 ps and hold repair
+stalled at -58.2 ps on a sideband scan input after 3,126 buffers; global
+routing and its repair ended at -29.9 ps setup and hold within its 20 ps
+margin (worst -7.6 ps against the margin). The trunk route took 153 nets
+with 32,256 obstructions to zero violations in four iterations, and the
+full route converged with no cap:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 32479.
+   [INFO DRT-0199]   Number of violations = 2343.
+   [INFO DRT-0199]   Number of violations = 1032.
+   [INFO DRT-0199]   Number of violations = 14.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 0 net violations.
+
+The route took 24.5 minutes on 14 threads, global routing 37 minutes on 8.
+
+The ECO on sign-off's extraction (7e95367) split 6 leaf nets, repaired
+setup from -13.7 to +1.6 ps and hold from -23.1 to +10.1 ps, routed 4,420
+nets again, and converged to zero violations (5,166, 104, 23, 0).
+
+Whole sign-off run of run 18
+----------------------------
+
+SIGNOFF FAIL with 23 checks passed. Against run 14:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - Run 14
+     - Run 18
+   * - Setup, worst
+     - +3.3 ps
+     - -26.3 ps at SS, 86 endpoints, input ``lmem_wr_ready`` to clock
+       gate enables
+   * - Hold, registers
+     - -30.2 ps
+     - met (+24.1 ps at SS)
+   * - Output hold
+     - met
+     - -9.6 ps at FF on 7 scan outputs
+   * - Clock slew at TT
+     - 85.0 ps, 19 pins
+     - 53.8 ps, none over 60 ps
+   * - Port skew at SS
+     - 58.96 ps, 1 register
+     - 96.1 ps, 216 of 966 port registers
+   * - Data slew and capacitance
+     - 60 pins, 1 pin
+     - 3 pins at 320.6 ps, none
+   * - Static IR drop, VDD and VSS
+     - 2.08%, 2.21%
+     - 0.94%, 1.22%
+   * - DRC markers judged in the windows read
+     - 370
+     - 0
+   * - Power on the workload
+     - 83.5 mW
+     - 84.1 mW
+
+``drc``, ``ir`` and the hold item failed only because their pending rows
+no longer matched a miss. The setup and output-hold misses are paths to
+and from ports: the ECO timed them against the constraints written at the
+tree stage, whose port budgets count from that stage's mean clock arrival,
+and met them by its own count. The port skew grew because the tree stage's
+leaf splits put part of the registers behind one to three more buffers:
+the ``clk`` spread at WC grew from 215 to 335 ps (layout report), the mean
+moved later, and 189 port registers, 155 of them in the semaphore unit,
+were left more than 58.8 ps ahead of it, none after it.
+
+Own checks on run 18: the layout report passes (cells and macros 56.1% of
+the core, SLVT 5.6%, 113,163 cells); the rule report passes rules (a) and
+(b) and fails (c) with 657 trunk pieces off M6 and M7 (645 in run 12): the
+pin-sized openings did not help. 125 of the 153 trunk nets have such a
+piece, and the first offenders lie on the root net tens of microns from its
+pins, in other trunks' openings.
+
+.. code-block:: text
+
+   clock  corner registers       min       max      mean      skew
+   clk    WC        17,932     506.3     841.0     611.5     334.8
+   clk    BC        17,932     319.8     534.8     394.1     215.0
