@@ -613,10 +613,12 @@ Clock tree
   their longer side into groups of at most 24, and each group gets a tap at
   its centre. A tap with 91 loads clocked its flops 224 ps after a
   neighbour's (run 12). Every buffer of this level sits under an M9 supply
-  pair (Power grid).
+  pair whose two straps both lie over its row, the nearest such pair that
+  no other trunk buffer takes within one row (Power grid).
 - Leaves: the ungated registers of each band are split at the median of
-  their longer side until each group has at most 20, and each group gets a
-  leaf buffer at its centre (BUFx4, or BUFx2 for 12 or fewer). The clock
+  their longer side until each group has at most 20 and spans at most
+  20 um, and each group gets a leaf buffer at its centre (BUFx4, or BUFx2
+  for 12 or fewer). The clock
   gates hang on the taps beside the leaf buffers, so a gated register is as
   many stages from the pin as an ungated one.
 - Routing: the 149 nets above the leaf level (root, repeaters, trunk,
@@ -624,10 +626,13 @@ Clock tree
   take M6 and M7 alone. Leaf nets count as signals.
 - Every fourth M6 and M7 track is reserved by an obstruction, so the tree
   cannot touch one.
-- A clock gate that drives more than 12 flops is cloned before the tree is
-  built, once per group of at most 12 flops split at the median of the
-  longer side, and each clone sits at its group's centre (ICGx4, or ICGx2
-  for 6 or fewer). A clone then drives its flops directly, as a leaf buffer
+- A clock gate is cloned before the tree is built, once per group of at
+  most 12 flops spanning at most 25 um, split at the median of the longer
+  side, and each clone sits at its group's centre (ICGx4, or ICGx2 for 6
+  or fewer). The span limit came after run 18 (commit c2a53c4, run 21):
+  the reorder buffer's sideband gates drive flops scattered over the
+  banks, groups of 12 spanned up to 50 um, and the leaf splits below then
+  chained up to three buffers behind a gate. A clone then drives its flops directly, as a leaf buffer
   does. One gate for a 256-bit register along the strip would need a deep
   subtree of its own and would be clocked well ahead of the registers that
   compute its enable. Groups of 24 taken in x order spanned a whole band,
@@ -643,6 +648,18 @@ Clock tree
   the column net above the tap of its nearest ungated leaf buffer, so the
   SRAM is clocked about one buffer stage ahead of the registers around it. The short register-to-SRAM paths pay for it in setup, and the
   read paths gain the same time. Hold buffers cover what remains.
+- Clock slew: after the tree, a leaf net (a leaf buffer's or a gate's
+  output) whose registers see more than 50 ps of estimated slew at SS has
+  the half of its registers farther from its driver moved behind a BUFx4
+  at their centre, in up to three passes (flow/clock_split.tcl). Sign-off
+  allows 60 ps at TT; run 18 read 53.8 ps with none over (run 14: 85 ps on
+  19 pins). The split delays those registers by a stage: run 18's spread
+  grew from 215 to 335 ps at WC. The ECO splits again at 70 ps on
+  sign-off's extraction.
+- Port registers: sign-off holds the registers on port paths to within
+  58.8 ps of the registers' mean arrival. The ECO gives the port flops
+  clocked more than 50 ps ahead of the mean a BUFx4 of their own on their
+  leaf net (two in series beyond 85 ps; flow/port_skew.tcl).
 - After the tree the constraints are read again, so that the port budgets
   count from the registers' mean clock arrival, and timing is repaired at
   the slow and the fast corner with 20 ps of hold margin. Scan enable and
@@ -667,9 +684,13 @@ Power grid
   free tracks only, with an M5 jog to the nearest free M6 track. The rail
   via keeps its M1 inside the 18 nm rail, since the kit's VIA12 reaches
   2 nm beyond it and left the cells' M1 pins a corner spacing that the
-  router could not clear (426 violations in run 11). The router also takes
-  this via for signal connections, where its M1 lacks the enclosure that
-  the deck wants (run 12, open). Stacks of neighbouring
+  router could not clear (426 violations in run 11). It has two cuts along
+  the rail, 18 nm apart, under an M2 bar that reaches 5 nm beyond them:
+  with one cut the router took it for 46,248 signal connections, whose M1
+  lacked the deck's V1.M1.EN.1 enclosure (runs 12 and 14), and the router
+  offers only single-cut vias at cell pins (run 18: no such marker). A
+  stack's M8 pad keeps 40 nm from the straps of both nets (M8.S.1, gone in
+  run 18). Stacks of neighbouring
   rails that reach the same M7 track keep two M6 tracks apart, and their M5
   pieces either join or keep 0.1 um apart (the deck's cut and end-of-line
   spacings).
@@ -678,14 +699,20 @@ Power grid
 - The reserved tracks are blocked before the grid is built, and no stack
   touches one.
 - The clock buffers above the leaf level draw the most current of all cells
-  (up to 94 uA each at the workload activity) and sit under a pair, between
-  the VDD and the VSS strap (Clock tree).
+  (up to 94 uA each at the workload activity) and sit under a pair whose
+  two straps both lie over the buffer's row, one buffer per pair in any
+  three neighbouring rows, which share rails (Clock tree). In run 14 a tap
+  pushed out of an SRAM halo to a row end, with its VDD strap over the
+  SRAM, dropped 14.6 mV, and two trunk buffers legalized side by side on
+  one rail 15.4 mV on VSS; in run 18 the worst cells dropped 6.55 mV on
+  VDD and 8.52 mV on VSS (0.94% and 1.22%).
 
 Static IR drop must stay within 2% per rail, 14 mV of the 0.7 V supply.
 The sign-off check feeds each net from its M9 straps, so the drop lies in
-the stacks and the rails. A rail is 70 ohm/um, and a stack of single cuts
-is about 98 ohm (V1 to V3 17.2 ohm each, V4 and V5 11.8, V6 and V7 8.2, V8
-6.3), 49 ohm for the pair at a crossing. The budget for the worst cell is:
+the stacks and the rails. A rail is 70 ohm/um, and a stack is about 89
+ohm (the two-cut rail via 8.6 ohm, V2 and V3 17.2 ohm each, V4 and V5
+11.8, V6 and V7 8.2, V8 6.3), 45 ohm for the pair at a crossing. The
+budget for the worst cell is:
 
 .. list-table::
    :header-rows: 1
@@ -695,8 +722,8 @@ is about 98 ohm (V1 to V3 17.2 ohm each, V4 and V5 11.8, V6 and V7 8.2, V8
      - Resistance
      - Drop
    * - Stacks at the nearest crossing (two in parallel)
-     - 49 ohm
-     - 4.6 mV at 94 uA
+     - 45 ohm
+     - 4.2 mV at 94 uA
    * - Rail from a clock buffer under a pair to the stacks (0.8 um)
      - 56 ohm, 52 ohm with the far side
      - 4.9 mV at 94 uA
@@ -705,7 +732,10 @@ is about 98 ohm (V1 to V3 17.2 ohm each, V4 and V5 11.8, V6 and V7 8.2, V8
      - 1 to 2 mV
    * - Total
      - --
-     - about 11 mV (1.6%)
+     - about 11 mV (1.5%)
+
+Run 18 read 6.55 mV on VDD and 8.52 mV on VSS at its worst cells (0.94%
+and 1.22%), both beside clock buffers at row ends next to an SRAM's halo.
 
 With one pair every 10 um, a rail end beside an SRAM lay up to 7 um from
 its stacks, and a clock buffer there dropped 52 mV (7.4%, run 11). The
