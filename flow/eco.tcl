@@ -102,8 +102,6 @@ global_route -start_incremental
 source [file join [file dirname [info script]] clock_split.tcl]
 set split_nets [split_leaf_nets 70]
 utl::info FLW 984 "ECO: [llength $split_nets] leaf clock nets split for clock slew"
-source [file join [file dirname [info script]] port_skew.tcl]
-lappend split_nets {*}[delay_early_port_registers clk 50]
 if { $split_nets != {} } {
   estimate_parasitics -placement
   foreach { corner file } { WC SS BC FF } {
@@ -116,9 +114,7 @@ report_worst_slack -min -digits 1
 # repair_design had met on global-route parasitics. It keeps 5% of margin,
 # since run 18 left 3 pins at 320.6 ps.
 repair_design -slew_margin 5 -cap_margin 5 -verbose
-# Setup keeps 5 ps of margin: run 19's ECO ended at +0.4 ps on sign-off's
-# extraction before its wires were routed again.
-repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 2000 -verbose
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 2000 -verbose
 unset_dont_use [get_lib_cells HB4xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 10 -max_passes 2000 -verbose
 
