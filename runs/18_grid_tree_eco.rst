@@ -43,8 +43,8 @@ Run 18: the flow
 The floorplan placed 71,685 supply stacks with no rail or stripe left
 without one. After the tree stage setup read -51.0 ps and hold repair
 stalled at -58.2 ps on a sideband scan input after 3,126 buffers; global
-routing and its repair ended at -29.9 ps setup and hold within its 20 ps
-margin (worst -7.6 ps against the margin). The trunk route took 153 nets
+routing and its repair ended at -29.9 ps setup and -7.6 ps hold (the
+repair aims at 20 ps of hold margin). The trunk route took 153 nets
 with 32,256 obstructions to zero violations in four iterations, and the
 full route converged with no cap:
 
@@ -126,3 +126,106 @@ pins, in other trunks' openings.
    clock  corner registers       min       max      mean      skew
    clk    WC        17,932     506.3     841.0     611.5     334.8
    clk    BC        17,932     319.8     534.8     394.1     215.0
+
+Run 19: the ECO against the layout's own mean arrival
+-----------------------------------------------------
+
+The ECO of commit 0d9248b on run 18's routed database differs from run
+18's in two points: it reads the functional constraints again ahead of
+sign-off's extraction, so that the port budgets count from the layout's own
+mean clock arrival, and its repair_design keeps 5% of slew and capacitance
+margin. It now saw setup at -58.1 ps where run 18's ECO had seen -13.7 ps,
+repaired it to +0.4 ps, and hold to +10.1 ps; its route converged to zero
+violations. The run stopped at its very end because its script was edited
+while it ran; the database had been written, and the constraints file and
+the final report were made from it by hand (``do-6_report do-gds``).
+
+Whole sign-off run of run 19 (then again with ``--record``): SIGNOFF FAIL
+with 26 checks passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - Run 18
+     - Run 19
+   * - Setup, worst
+     - -26.3 ps
+     - +6.6 ps (SS)
+   * - Hold, worst
+     - +24.1 ps (SS)
+     - +1.0 ps (FF)
+   * - Output hold
+     - -9.6 ps
+     - +26.8 ps
+   * - Data slew over 320 ps
+     - 3 pins, 320.6 ps
+     - 8 scan-enable pins, 344.3 ps at FF
+   * - Port skew, SS, TT and FF
+     - 96.1, 78.2, 68.2 ps
+     - 95.7, 77.9, 67.9 ps (214, 105 and 1 of 966 registers)
+   * - Clock slew at TT
+     - 53.8 ps
+     - 53.9 ps, none over 60 ps
+   * - Static IR drop, VDD and VSS
+     - 0.94%, 1.22%
+     - 0.94%, 1.22%
+   * - DRC markers judged
+     - 0
+     - 0
+   * - Power on the workload
+     - 84.1 mW
+     - 84.1 mW
+
+.. code-block:: text
+
+   fail port_skew/func/SS/clk: 0.095708 ns (at most 0.0588), u_core_reset.g_stretch.stretch_q[1]$_SDFFE_PN0P_/CLK at 0.4789, mean 0.5746; 214 of 966 port registers over
+   fail slew/func/FF: 8 pins over; worst g_channel[20].u_channel.u_position_gate.u_icg_clone7/SE 0.3443 ns (at most 0.32)
+
+The eight slew pins are the scan-enable inputs of the position gates'
+clones in channels 10 and 20, which the ECO's repair did not see on its
+mix of extraction and estimates.
+
+Run 20: port registers delayed in the ECO
+-----------------------------------------
+
+The ECO of commit f7aeb4c added one step to run 19's: every port flop
+clocked more than 50 ps ahead of the registers' mean (late arrival at the
+slow corner) moved behind a BUFx4 of its own on its leaf net, two in series
+beyond 85 ps. It moved 382 registers behind 60 buffers on 57 leaf nets, and
+kept 5 ps of setup margin. Setup repair then stalled at -33.0 ps on the
+semaphore count paths, which the delayed port registers launch, and
+stopped with GRT-0703 (no routed segment at a pin). The step was taken out
+(commit 6c92873) and the ECO is run 19's again; the run has no sign-off.
+
+Run 21: span-limited groups, judged at global route
+---------------------------------------------------
+
+Commit c2a53c4 splits a clock gate's flops into clone groups of at most 12
+that also span at most 25 um, and a band's leaf groups at most 20 um. On
+run 18's placement:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - After
+     - Run 18
+     - Run 21
+   * - Gate clones
+     - 1,317
+     - 1,693
+   * - Leaf splits, three passes
+     - 219, 77, 41
+     - 151, 8, 0
+   * - Tree stage: setup, hold
+     - -51.0 ps, -58.2 ps (stalled)
+     - -51.1 ps, 0.0 ps
+   * - Global route: setup, hold
+     - -29.9 ps, -7.6 ps
+     - -27.4 ps, +14.2 ps
+
+Its route stage (commit 0d9248b) routes the trunks alone, then routes the
+138 trunks with pieces off M6 and M7 away from their pins again in 8
+groups whose openings keep 2 um apart.

@@ -28,3 +28,11 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 12_closure,signoff,0.0070,,0.0018,,362,16054
 14_eco,detail_route,,,,,0,
 14_eco,signoff,0.0033,,-0.0302,,370,16067
+18_grid_tree_eco,cts,-0.0510,-8.013,-0.0582,,,
+18_grid_tree_eco,global_route,-0.0299,-0.084,-0.0076,0,,
+18_grid_tree_eco,detail_route,,,,,0,
+18_grid_tree_eco,signoff,-0.0263,,-0.0096,,0,16237
+19_eco,detail_route,,,,,0,
+19_eco,signoff,0.0066,,0.0010,,0,16255
+21_span_groups,cts,-0.0511,-8.271,0.0000,,,
+21_span_groups,global_route,-0.0274,-0.083,0.0142,0,,

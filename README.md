@@ -10,40 +10,47 @@ OpenROAD-flow-scripts.
 
 ![routed layout](runs/routed.png)
 
-The design is **not signed off**. Its latest layout is routed to a GDS and repaired by a
-scripted ECO, and the whole `signoff run` of it passes 23 checks and ends SIGNOFF FAIL on
-hold, data slew, clock slew and port skew, DRC and IR drop; each miss stands in `signoff/pending` with its figure (run 14; see
-Status).
+The design is **not signed off**. Its latest layout (run 19) is routed to a GDS and repaired
+by a scripted ECO, and the whole `signoff run` of it passes 26 checks, among them slack at
+every corner in both modes, DRC, LVS, IR drop and clock slew. It ends SIGNOFF FAIL on port
+skew: 214 of 966 port registers are clocked up to 95.7 ps ahead of the registers' mean at SS,
+against 58.8 ps. Eight clock-gate scan-enable pins are over the 320 ps data slew limit, at up
+to 344 ps (open). The manufacturability rule report fails rule (c): 657 clock trunk pieces
+lie off M6 and M7. Each open item is in `signoff/pending` with its figure.
 
 ## Targets and results
 
-The figures come from run 12, the flow at commit 588d081 (synthesis to GDS), and run 14, the
-ECO stage of commit 1b33669 on run 12's routed database, with its whole `signoff run`
-(`runs/signoff.csv`, the run records 12 to 17). The later commits change the flow so that a
-clean build needs no ECO renaming, and have not been run to GDS.
+The figures come from run 19 unless marked. Run 18 is the flow from the floorplan to GDS at
+commit 9d915ac, on run 12's netlist (synthesis did not change). Run 19 is the ECO stage of
+commit 0d9248b on run 18's routed database, with its whole `signoff run`. The run records
+12 to 18 and `runs/signoff.csv` hold them. Later commits are not yet run to GDS: c2a53c4
+limits the span of the clock gates' and leaf buffers' groups (judged at global route as run
+21), and 0d9248b's route stage routes stray trunks again. The ECO script at the head
+commit is run 19's.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 850 MHz (1.176 ns) | setup met at SS, TT and FF in both modes: +3.3 ps worst (run 12: +7.0 ps) | run 14, `signoff run` |
-| hold | met at every corner | missed on 7 (SS), 10 (TT) and 16 (FF) scan inputs in `u_rob.g_sideband[11]`, worst -30.2 ps; met in run 12 (+1.8 ps) before the ECO split its clock nets | runs 12 and 14, `signoff run` |
+| core clock at SS, 0.63 V, 100 C | 850 MHz (1.176 ns) | setup met at SS, TT and FF in both modes: +6.6 ps worst (SS) | run 19, `signoff run` |
+| hold | met at every corner | met: +1.0 ps worst (FF, a sideband scan input), output hold +26.8 ps | run 19, `signoff run` |
 | local-memory rate, all channels active | at least 990 beats per 1000 cycles | 996, with descriptor reads inside the window | bench `workload` |
 | semaphore increment to dependent read | at most 10 cycles | 9 | bench `sem_latency` |
 | issue arbiter | different channels back to back | 21 reads, 15 back-to-back pairs of different channels before the first response; no cycle lost to the arbiter | bench `arbiter` |
 | outline | fixed at RTL freeze, 56,190 to 56,215 um2 | die 502.79 x 111.78 um, 56,202.3 um2 | `signoff run` (goals) |
-| size | about 50,000 cells | 96,635 at synthesis, 111,216 after the ECO (7,503 hold buffers after the tree) | run 14, layout report |
-| SLVT share | at most 28% | 5.4% (6,004 of 111,216 cells) | run 14, layout report |
-| clock tree | trunk on M6 and M7, skew and insertion recorded | `clk` insertion 664 ps (WC) and 440 ps (BC) on average, spread 215 and 138 ps over 17,932 registers; SRAM clocks from 50 ps ahead of the mean to 2 ps after it (WC); clock slew at TT 85.0 ps against 60 ps on 19 of 18,024 pins; port skew 58.96 ps against 58.8 ps on 1 of 966 port registers | run 14, layout report and `signoff run` |
-| clock trunk layers | only M6 and M7 above the leaf level | 645 pieces of 9,988 off M6 and M7, on 153 trunk nets | runs 12 and 14, rule report |
-| scan | 16 chains, one on `pclk`, shift checked | 15 chains of 1,195 or 1,196 `clk` flops and one of 90 `pclk` flops; the shift simulation passes on the ECO netlist (1,260 cycles) | run 14 |
+| size | about 50,000 cells | 96,635 at synthesis, 88,055 logic cells without buffers and ties; 113,327 placed | run 19, `signoff run` |
+| SLVT share | at most 28% | 5.6% | run 18, layout report |
+| clock tree | trunk on M6 and M7, skew and insertion recorded | `clk` insertion 612 ps (WC) and 394 ps (BC) on average, spread 335 and 215 ps (run 18, layout report); clock slew at TT 53.9 ps, none over 60 ps; port skew 95.7 ps (SS), 77.9 ps (TT), 67.9 ps (FF) against 58.8 ps | run 19, `signoff run` |
+| clock trunk layers | only M6 and M7 above the leaf level | 657 pieces of 9,902 off M6 and M7, on 125 of 153 trunk nets | run 18, rule report |
+| scan | 16 chains, one on `pclk`, shift checked | 15 chains of `clk` flops and one of `pclk` flops; the shift simulation runs on the final netlist (see Status) | run 19 |
 | layers | signals M1 to M7, power M8 and M9 | held | floorplan check, rule report |
 | pins | NoC south, local memory and semaphores north, APB, clocks and scan west | held | floorplan check |
-| placement padding, reserved M6 and M7 tracks | rules applied | 0 violations of 34,647 padded cells and 537,154 M6 and M7 shapes | run 14, rule report |
-| detailed routing | clean | 0 router violations with no iteration cap (run 12, 31 minutes on 14 threads; run 14's ECO route too); the sign-off check `routing` passes | runs 12 and 14 |
-| LVS | clean | passes | run 14, `signoff run` |
-| DRC | no class of error beyond a stock block's | 354 V1.M1.EN.1 and 16 M8.S.1 markers in the 123 of 612 windows read | run 14, `signoff run` |
-| static IR drop | at most 2% per rail | VDD 2.08% (14.6 mV), VSS 2.21% (15.4 mV) | run 14, `signoff run` |
-| power on the workload | recorded | 83.5 mW | run 14, `signoff run` |
-| equivalence with the RTL | proved | `rtl` passes (registers kept their names through synthesis); `equiv` (final against synthesized netlist) passes | run 14, `signoff run` |
+| placement padding, reserved M6 and M7 tracks | rules applied | 0 violations of 34,647 padded cells and 537,233 M6 and M7 shapes | run 18, rule report |
+| detailed routing | clean | 0 router violations with no iteration cap (run 18, 24.5 minutes on 14 threads; the ECO route too); `routing` passes | runs 18 and 19 |
+| LVS | clean | passes | run 19, `signoff run` |
+| DRC | no class of error beyond a stock block's | passes: no marker outside the 16 rules that stock blocks break, in the 123 of 612 windows read | run 19, `signoff run` |
+| static IR drop | at most 2% per rail | VDD 0.94% (6.56 mV), VSS 1.22% (8.52 mV) | run 19, `signoff run` |
+| data slew and capacitance | Liberty's limits | 8 pins over 320 ps (up to 344 ps at FF), none over capacitance | run 19, `signoff run` |
+| power on the workload | recorded | 84.1 mW (TT) | run 19, `signoff run` |
+| equivalence with the RTL | proved | `rtl` and `equiv` pass | run 19, `signoff run` |
 
 ## Status
 
@@ -57,37 +64,37 @@ Closed:
   table. Both Murphi models pass (`make model`).
 - Every unit at full size. `NUM_CHANNELS` is 24, nearest the planned size (run 01).
 - All eleven bench runs pass, coverage and mutants reach the command's bars, and gatesim
-  passes on the synthesized and the final netlist (run 14). CI runs them.
-- The four-state reset simulation passes and fails on its bad input; the scan shift
-  simulation passes on the ECO netlist.
-- Equivalence with the RTL (`rtl`), structure, crossings, equivalence of the
-  final netlist, placement, grid, macros, routing, LVS, parasitics, corners, power, SDC and
-  exceptions pass in the whole sign-off run (run 14).
-- Detailed routing converges to zero violations with no cap on its iterations (run 12), and
+  passes on the synthesized and the final netlist (run 19). CI runs them.
+- The four-state reset simulation passes and fails on its bad input.
+- Slack: setup, hold, recovery, removal, output hold and pulse width at SS, TT and FF in both
+  modes (run 19).
+- DRC (run 19): the rail via has two cuts, so the router no longer takes it for signals
+  (V1.M1.EN.1, 354 markers in run 14), and the stacks' M8 pads keep clear of straps of both
+  nets (M8.S.1, 16 markers).
+- IR drop: 0.94% and 1.22% (run 19; run 14: 2.08% and 2.21%); the trunk buffers sit under
+  supply pairs whose straps both lie over their rows.
+- Clock slew at TT: 53.9 ps, none over 60 ps (run 19; run 14: 85.0 ps on 19 pins), with the
+  leaf splits moved to the tree stage.
+- Equivalence with the RTL (`rtl`), structure, crossings, equivalence of the final netlist,
+  placement, grid, macros, routing, LVS, parasitics, corners, power, SDC, constraints and
+  exceptions pass in the whole sign-off run (run 19).
+- Detailed routing converges to zero violations with no cap on its iterations (run 18), and
   antenna repair runs (the kit has no antenna rules).
-- The own clock tree's clock slew at TT fell from 214 ps on 6,828 pins (run 11) to 111.6 ps
-  on 134 pins (run 12) and 85.0 ps on 19 pins after the ECO (run 14). Removal in shift is met
-  at the release flops (run 12).
-- The power grid: static IR drop from 5.5% and 7.4% (run 11) to 2.08% and 2.21% (run 14); the
-  M1 spacings, the V5 to V8 cut spacings and M5.S.2 of run 11 are gone.
-- CI takes 14 minutes on 8 threads (see Use).
 
 Open (each with its figure in `signoff/pending`):
 
-- Hold: the ECO split 63 leaf clock nets for clock slew, and its hold repair could not see
-  the new nets' wires, which it had no parasitics for. Run 12 met hold before the split.
-- DRC V1.M1.EN.1: the router takes the grid's own rail via, whose M1 stays inside the rail,
-  for signal connections too, where its M1 lacks the enclosure the deck wants. Drawn as
-  rectangles, the rail vias broke the power grid analysis (run 13).
-- DRC M8.S.1: 16 markers where two stacks' M8 pads meet a strap at (171.7, 63.6) um.
-- IR drop 2.08% and 2.21% against 2%, worst at clock taps and trunk buffers.
-- Clock trunk layers: 645 pieces off M6 and M7 although the trunks are routed alone with M2
-  to M5 blocked away from their pins. The openings around the pins are shared by all trunk
-  nets and widened to 2 um strips, so a trunk can drop into another trunk's opening.
-- Data slew (60 pins over 320 ps at SS, mostly scan enable inputs of clock gates) and one
-  capacitance.
-- Clock slew at TT: 85.0 ps against 60 ps on 19 pins, and port skew 0.16 ps over on one port
-  register.
+- Port skew at SS, TT and FF. Every register over the limit is clocked ahead of the mean: the
+  tree stage's leaf splits put part of the registers behind up to three more buffers, which
+  moved the mean later. Delaying the early port registers in the ECO (run 20) cost the
+  semaphore count paths, which those registers launch, 33 ps of setup, and was taken out.
+  The span-limited groups of commit c2a53c4 need 159 leaf splits instead of 337, and hold
+  after the tree reads 0.0 ps instead of -58.2 ps (run 21, to global route); they are not yet
+  routed.
+- Data slew on 8 scan-enable pins of clock gate clones in two channels.
+- Clock trunk layers (rule (c) of the rule report): 125 of the 153 trunk nets drop below M6
+  in other trunks' openings, so pin-sized openings did not help (657 pieces, run 18). The
+  route stage at the head commit routes such trunks again in groups whose openings keep
+  2 um apart; run 21 tries it.
 - The design is about twice the planned 50,000 cells.
 
 ## Layout of the repository
