@@ -333,15 +333,16 @@ slow corner's clock-to-output for the fast one too.
      - The 16 chains in their stitched order, each one ordered segment from
        ``scan_in[i]`` to ``scan_out[i]``
    * - Parasitics
-     - ``rosefinch_pfs.spef``
-     - Extracted from the final layout. The kit has one set of RC rules, so
-       it serves both corners.
+     - ``rosefinch_pfs_SS.spef``, ``rosefinch_pfs_FF.spef``
+     - The sign-off extraction of the final layout at the slow and the
+       fast corner; each Liberty model is written from its own corner's.
    * - Constraints
      - ``rosefinch_pfs_func.sdc``, ``rosefinch_pfs_shift.sdc``
-     - The block's constraints in functional and in scan shift mode. They
-       take the port budgets' reference register from the sign-off
-       command's SDC procedures (``at_mean_arrival``), so they are read
-       where that command is installed.
+     - The block's constraints in functional and in scan shift mode, read
+       against the final layout and its slow extraction and written back as
+       plain SDC (flow/views_sdc.tcl): each port budget stands as a delay
+       against the register clock pin nearest the registers' mean arrival
+       (``-reference_pin``), and nothing is sourced from elsewhere.
 
 The Liberty models hold ``scan_en`` and ``test_mode`` low. They are written
 without the ports' driving cells and loads, and without OCV derates, so the
@@ -379,6 +380,11 @@ or has a line that it cannot read.
      - Clock tree path arcs within 60 ps of the lowest and the highest
        register latency. Every setup, hold and clock-to-output arc of a
        port within 60 ps of the figure from sign-off's slack at that port.
+   * - SDC, both modes
+     - Netlist
+     - No ``source`` command and no path into a tool's installation.
+       Clocks on ``clk`` and ``pclk``, and every port named is a port of
+       the netlist.
 
 Sign-off times with 5% OCV derates and a BUFx2 on every input, clocks
 included. Its figure is therefore taken back to the model's terms: the
@@ -390,5 +396,6 @@ the port load, from the kit's SS library, is taken out.
 ``make views-faults`` shows the check failing on edited copies of the
 views: a pin moved to another edge, M7 obstructed over the die, an outline
 one row lower, a Liberty pin missing or turned around, a line that is no
-Liberty, the FF model under the SS name, and a missing sign-off report.
+Liberty, the FF model under the SS name, a functional SDC that sources
+the sign-off helper, and a missing sign-off report.
 Both targets fail until a whole sign-off run has written its port timing.

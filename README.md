@@ -37,13 +37,13 @@ commit is run 19's.
 | issue arbiter | different channels back to back | 21 reads, 15 back-to-back pairs of different channels before the first response; no cycle lost to the arbiter | bench `arbiter` |
 | outline | fixed at RTL freeze, 56,190 to 56,215 um2 | die 502.79 x 111.78 um, 56,202.3 um2 | `signoff run` (goals) |
 | size | about 50,000 cells | 96,635 at synthesis, 88,055 logic cells without buffers and ties; 113,327 placed | run 19, `signoff run` |
-| SLVT share | at most 28% | 5.6% | run 18, layout report |
-| clock tree | trunk on M6 and M7, skew and insertion recorded | `clk` insertion 612 ps (WC) and 394 ps (BC) on average, spread 335 and 215 ps (run 18, layout report); clock slew at TT 53.9 ps, none over 60 ps; port skew 95.7 ps (SS), 77.9 ps (TT), 67.9 ps (FF) against 58.8 ps | run 19, `signoff run` |
-| clock trunk layers | only M6 and M7 above the leaf level | 657 pieces of 9,902 off M6 and M7, on 125 of 153 trunk nets | run 18, rule report |
-| scan | 16 chains, one on `pclk`, shift checked | 15 chains of `clk` flops and one of `pclk` flops; the shift simulation runs on the final netlist (see Status) | run 19 |
+| SLVT share | at most 28% | 5.6% (6,386 of 113,327 cells) | run 19, layout report |
+| clock tree | trunk on M6 and M7, skew and insertion recorded | `clk` insertion 612 ps (WC) and 395 ps (BC) on average, spread 334 and 215 ps over 17,932 registers (layout report); clock slew at TT 53.9 ps, none over 60 ps; port skew 95.7 ps (SS), 77.9 ps (TT), 67.9 ps (FF) against 58.8 ps | run 19, `signoff run` |
+| clock trunk layers | only M6 and M7 above the leaf level | 657 pieces of 9,902 off M6 and M7, on 125 of 153 trunk nets (excerpt `runs/19_rules.txt`) | runs 18 and 19, rule report |
+| scan | 16 chains, one on `pclk`, shift checked | 15 chains of `clk` flops and one of `pclk` flops (18,020 scan flops); the shift simulation passes on the final netlist (1,260 cycles) | run 19, own checks |
 | layers | signals M1 to M7, power M8 and M9 | held | floorplan check, rule report |
 | pins | NoC south, local memory and semaphores north, APB, clocks and scan west | held | floorplan check |
-| placement padding, reserved M6 and M7 tracks | rules applied | 0 violations of 34,647 padded cells and 537,233 M6 and M7 shapes | run 18, rule report |
+| placement padding, reserved M6 and M7 tracks | rules applied | 0 violations of 34,647 padded cells and 537,148 M6 and M7 shapes | run 19, rule report |
 | detailed routing | clean | 0 router violations with no iteration cap (run 18, 24.5 minutes on 14 threads; the ECO route too); `routing` passes | runs 18 and 19 |
 | LVS | clean | passes | run 19, `signoff run` |
 | DRC | no class of error beyond a stock block's | passes: no marker outside the 16 rules that stock blocks break, in the 123 of 612 windows read | run 19, `signoff run` |
@@ -65,7 +65,13 @@ Closed:
 - Every unit at full size. `NUM_CHANNELS` is 24, nearest the planned size (run 01).
 - All eleven bench runs pass, coverage and mutants reach the command's bars, and gatesim
   passes on the synthesized and the final netlist (run 19). CI runs them.
-- The four-state reset simulation passes and fails on its bad input.
+- The four-state reset simulation passes and fails on its bad input. The scan shift
+  simulation passes on run 19's netlist (16 chains, 1,260 cycles), and the layout report
+  passes (cells and macros 56.1% of the core, SLVT 5.6%).
+- Hand-off views from run 19 (`make views`): the views check passes (LEF outline, pins and
+  reserved tracks; Liberty pins at SS and FF; both SDCs; 1,041 port arcs within 60 ps of
+  sign-off at SS, largest difference 39.4 ps), excerpt in `runs/19_views_check.txt`. The
+  views come from a layout that is not signed off.
 - Slack: setup, hold, recovery, removal, output hold and pulse width at SS, TT and FF in both
   modes (run 19).
 - DRC (run 19): the rail via has two cuts, so the router no longer takes it for signals
@@ -177,8 +183,8 @@ Other targets:
 |---|---|
 | `make signoff` | builds the layout to GDS, extracts it with `signoff run --only parasitics`, repairs it by the ECO stage on that extraction, runs the whole `signoff run` on the ECO's layout with `--record` (writes `runs/signoff.csv`), then the own checks and their bad inputs |
 | `make own-checks` | four-state reset simulation, scan shift through every chain of the final netlist, layout report (utilization, skew, insertion delay, SLVT share) and manufacturability rule report |
-| `make views` | hand-off views in `build/views/`: GDS, LEF, Liberty at the slow and fast corners, netlist, scan DEF, SPEF and SDC, then their check (`scripts/check_views.py`); `make views-faults` runs the check's bad inputs |
+| `make views` | hand-off views in `build/views/` from the ECO's layout (after `make signoff`): GDS, LEF, Liberty at the slow and fast corners, netlist, scan DEF, the sign-off run's SPEF at SS and FF, and each mode's SDC written back as plain SDC, then their check (`scripts/check_views.py`); `make views-faults` runs the check's bad inputs |
 | `make flow-place`, `flow-cts`, `flow-grt`, `flow-route`, `flow-final` | the flow up to each stage; a stage reruns only when the content of its inputs changes |
-| `make flow-eco` | the scripted ECO on the routed database, on sign-off's extraction in `build/signoff/eco_input`; its result is the variant `eco` (`signoff run signoff/rosefinch_pfs.toml -D variant=eco`) |
+| `make flow-eco` | the scripted ECO on the routed database, on sign-off's extraction in `build/signoff/eco_input`; its result is the variant `eco` (`signoff run signoff/rosefinch_pfs.toml -D variant=eco`). `make signoff` calls `flow-eco-only`, which does not re-evaluate the flow's stages |
 | `make flow-route-image` | the routed picture `runs/routed.png` and a picture of the clock nets |
 | `make model`, `make channel-count`, `make coverage`, `make mutants` | Murphi models, the channel-count script, and two sign-off checks alone |
