@@ -96,6 +96,12 @@ the delay outside the block within the cycle:
      - 4.0 ns
      - Cluster control, west edge
 
+The budgets count from the registers' mean clock arrival. On the run 19
+layout, 214 of the 966 port registers of ``clk`` are clocked more than
+58.8 ps (5% of the period) ahead of that mean at SS, up to 95.7 ps, and 105
+at TT (open; see the README): the chip should time the ports on the Liberty
+models, whose arcs carry each port's own registers' clock arrival.
+
 Every input is assumed driven by a ``BUFx2_ASAP7_75t_L`` and every output
 loaded with 5 fF. The ``clk`` period is 1.176 ns with 35 ps of setup and 8 ps
 of hold uncertainty, and hold is met at the fast corner as well.
@@ -108,8 +114,8 @@ Clocks
   between them is needed, and the block synchronizes every crossing itself.
 - The clock trees are inside the block. The Liberty model gives the insertion
   delay from each clock pin, which the chip's clock tree balances against.
-  On the run 14 layout (not signed off) the registers' late clock arrivals
-  are:
+  On the run 19 layout (not signed off) the registers' late clock arrivals
+  are (layout report):
 
   .. list-table::
      :header-rows: 1
@@ -123,28 +129,28 @@ Clocks
        - Spread
      * - ``clk``
        - WC
-       - 594 ps
-       - 809 ps
-       - 664 ps
-       - 215 ps
+       - 507 ps
+       - 841 ps
+       - 612 ps
+       - 334 ps
      * - ``clk``
        - BC
-       - 397 ps
+       - 321 ps
        - 535 ps
-       - 440 ps
-       - 138 ps
+       - 395 ps
+       - 215 ps
      * - ``pclk``
        - WC
-       - 120 ps
-       - 125 ps
-       - 122 ps
-       - 5 ps
+       - 117 ps
+       - 153 ps
+       - 124 ps
+       - 37 ps
      * - ``pclk``
        - BC
-       - 65 ps
-       - 68 ps
-       - 66 ps
-       - 3 ps
+       - 64 ps
+       - 83 ps
+       - 67 ps
+       - 20 ps
 - In scan shift both clocks run at 100 MHz. They can come from one tester
   clock.
 
@@ -292,9 +298,9 @@ Power
   down to the straps adds to it, so the chip must keep its own share within
   what remains of its total budget.
 - The power at the workload's activity is given by the sign-off power check
-  and kept in the run records: 83.5 mW on the run 14 layout, for which the
-  sign-off IR check read 2.08% on VDD and 2.21% on VSS, over the 2% held to
-  here (not signed off).
+  and kept in the run records: 84.1 mW on the run 19 layout, for which the
+  sign-off IR check read 0.94% on VDD and 1.22% on VSS (6.6 and 8.5 mV),
+  within the 2% held to here (the layout is not signed off).
 
 
 Hand-off views
