@@ -99,7 +99,7 @@ the delay outside the block within the cycle:
 The budgets count from the registers' mean clock arrival. On the run 19
 layout, 214 of the 966 port registers of ``clk`` are clocked more than
 58.8 ps (5% of the period) ahead of that mean at SS, up to 95.7 ps, and 105
-at TT (open; see the README): the chip should time the ports on the Liberty
+at TT (open, among the pending sign-off items): the chip should time the ports on the Liberty
 models, whose arcs carry each port's own registers' clock arrival.
 
 Every input is assumed driven by a ``BUFx2_ASAP7_75t_L`` and every output
