@@ -172,10 +172,12 @@ threads, it took 14.1 minutes:
 | 3 | `ci-early` | 3.2 |
 | all | | 14.1 |
 
-`make signoff` has not been timed as one run. Its stages took, in runs 12 and 14: synthesis
-to placement 30 minutes and the tree with global routing 38 on 8 threads, detailed routing
-with the trunk route 37 and the final stage 8 on 14 threads, the ECO 26 on 14 threads, and
-the whole `signoff run` 32 on 12 threads, about three hours with the extraction for the ECO.
+`make signoff` has not been timed as one run. Its stages took, in runs 18 and 19: the
+floorplan 2 minutes and placement 16 on 8 threads, the tree stage 25 and global routing 37 on
+8 threads, detailed routing with the trunk route 24.5 and the final stage 8 on 14 threads,
+the extraction for the ECO 6 on 12 threads, the ECO 22 on 12 threads, and the whole
+`signoff run` 25 to 33 on 10 to 12 threads: about three hours from the floorplan, with
+synthesis (about 15 minutes) before it on a clean checkout.
 
 Other targets:
 
