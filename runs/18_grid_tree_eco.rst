@@ -140,8 +140,11 @@ violations. The run stopped at its very end because its script was edited
 while it ran; the database had been written, and the constraints file and
 the final report were made from it by hand (``do-6_report do-gds``).
 
-Whole sign-off run of run 19 (then again with ``--record``): SIGNOFF FAIL
-with 26 checks passed.
+Whole sign-off run of run 19: SIGNOFF FAIL with 26 checks passed, on port
+skew at SS, TT and FF and on ``record`` (the recorded figures were run
+18's), with data slew open. With pending rows for port skew at all three
+corners, the run again with ``--record`` (25 minutes on 10 threads) ended
+SIGNOFF OPEN: 26 passed, ``clocks`` and ``electrical`` open.
 
 .. list-table::
    :header-rows: 1

@@ -11,12 +11,13 @@ OpenROAD-flow-scripts.
 ![routed layout](runs/routed.png)
 
 The design is **not signed off**. Its latest layout (run 19) is routed to a GDS and repaired
-by a scripted ECO, and the whole `signoff run` of it passes 26 checks, among them slack at
-every corner in both modes, DRC, LVS, IR drop and clock slew. It ends SIGNOFF FAIL on port
-skew: 214 of 966 port registers are clocked up to 95.7 ps ahead of the registers' mean at SS,
-against 58.8 ps. Eight clock-gate scan-enable pins are over the 320 ps data slew limit, at up
-to 344 ps (open). The manufacturability rule report fails rule (c): 657 clock trunk pieces
-lie off M6 and M7. Each open item is in `signoff/pending` with its figure.
+by a scripted ECO. The recorded whole `signoff run` of it ends SIGNOFF OPEN: 26 checks pass,
+among them slack at every corner in both modes, DRC, LVS, IR drop and clock slew, and two stay
+open. Port skew (`clocks`): 214 of 966 port registers are clocked up to 95.7 ps ahead of the
+registers' mean at SS, against 58.8 ps (105 at TT, 1 at FF). Data slew (`electrical`): eight
+clock-gate scan-enable pins are over the 320 ps limit, at up to 344 ps. The manufacturability
+rule report fails rule (c): 657 clock trunk pieces lie off M6 and M7. Each open item is in
+`signoff/pending` with its figure; release 1.0 is not marked.
 
 ## Targets and results
 
