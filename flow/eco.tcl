@@ -102,11 +102,12 @@ global_route -start_incremental
 source [file join [file dirname [info script]] clock_split.tcl]
 set split_nets [split_leaf_nets 70]
 utl::info FLW 984 "ECO: [llength $split_nets] leaf clock nets split for clock slew"
-if { $split_nets != {} } {
-  estimate_parasitics -placement
-  foreach { corner file } { WC SS BC FF } {
-    read_spef -corner $corner [file join $::env(RESULTS_DIR) signoff_$file.spef]
-  }
+# This runs whether or not a net was split: with none split, repair_design
+# stopped with EST-0104 (inconsistent parasitics state) after the single
+# estimate and extraction above (run 22).
+estimate_parasitics -placement
+foreach { corner file } { WC SS BC FF } {
+  read_spef -corner $corner [file join $::env(RESULTS_DIR) signoff_$file.spef]
 }
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
