@@ -229,6 +229,32 @@ run 18's placement:
      - -29.9 ps, -7.6 ps
      - -27.4 ps, +14.2 ps
 
-Its route stage (commit 0d9248b) routes the trunks alone, then routes the
-138 trunks with pieces off M6 and M7 away from their pins again in 8
-groups whose openings keep 2 um apart.
+Its route stage (commit 0d9248b) routed the trunks alone (163 nets, 36,728
+obstructions), then the 138 trunks with pieces off M6 and M7 away from
+their own pins again, in 8 groups whose openings kept 2 um apart, with the
+other trunks held. Afterwards 137 trunks still had such pieces:
+
+.. code-block:: text
+
+   [INFO FLW-0988] Clock trunks: 138 nets with pieces off M6 and M7 away from their pins, routed again in 8 groups
+   [INFO FLW-0988] Clock trunks: 137 nets with pieces off M6 and M7 away from their pins, routed again in 8 groups
+
+So the trunks do not only drop into other trunks' openings: with only
+their own group's openings free they still jog below M6. The round took
+about half an hour on 6 threads, and the run was stopped in its second
+round; the pass was taken out again (commit 30ef1b6). What would meet the
+rule is a trunk drawn on M6 and M7 tracks by the project's own script, with
+the router left only the stacks down to the pins; it is not written.
+
+Run 22: a second ECO round
+--------------------------
+
+The ECO stage was run again on run 19's layout with run 19's extraction,
+to mend the eight slew pins on the wires that the first round had timed on
+estimates. With no leaf net to split it skipped its second estimate and
+extraction, and repair_design stopped with EST-0104 (inconsistent
+parasitics state); the ECO now re-reads them in every case (commit
+fa1efe0). Run again, repair_design found the one slew violation and setup
+repair then stopped with RSZ-0074 (the global routes of ``net16172`` reach
+1 of its 20 pins). A second round needs the global routes of the first
+round's layout rebuilt first; it was not pursued in this run.

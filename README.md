@@ -24,10 +24,10 @@ rule report fails rule (c): 657 clock trunk pieces lie off M6 and M7. Each open 
 The figures come from run 19 unless marked. Run 18 is the flow from the floorplan to GDS at
 commit 9d915ac, on run 12's netlist (synthesis did not change). Run 19 is the ECO stage of
 commit 0d9248b on run 18's routed database, with its whole `signoff run`. The run records
-12 to 18 and `runs/signoff.csv` hold them. Later commits are not yet run to GDS: c2a53c4
-limits the span of the clock gates' and leaf buffers' groups (judged at global route as run
-21), and 0d9248b's route stage routes stray trunks again. The ECO script at the head
-commit is run 19's.
+12 to 18 and `runs/signoff.csv` hold them. At the head commit the floorplan and route stages
+are run 18's and the ECO script is run 19's (fa1efe0 only makes it re-read the extraction
+also when no net was split). The tree stage differs: commit c2a53c4 limits the span of the
+clock gates' and leaf buffers' groups, judged at global route only (run 21).
 
 | target | specification | measured | from |
 |---|---|---|---|
@@ -98,10 +98,13 @@ Open (each with its figure in `signoff/pending`):
   after the tree reads 0.0 ps instead of -58.2 ps (run 21, to global route); they are not yet
   routed.
 - Data slew on 8 scan-enable pins of clock gate clones in two channels.
-- Clock trunk layers (rule (c) of the rule report): 125 of the 153 trunk nets drop below M6
-  in other trunks' openings, so pin-sized openings did not help (657 pieces, run 18). The
-  route stage at the head commit routes such trunks again in groups whose openings keep
-  2 um apart; run 21 tries it.
+- Clock trunk layers (rule (c) of the rule report): 125 of the 153 trunk nets jog below M6
+  away from their own pins (657 pieces, runs 18 and 19). Neither pin-sized openings (run 18)
+  nor routing the offending trunks again in groups with only their own openings free (run
+  21: 138 nets before, 137 after) stopped it. The next step is trunks drawn on M6 and M7
+  tracks by the project's own script.
+- A second ECO round on run 19's layout, for the eight slew pins, stopped in repair (run
+  22).
 - The design is about twice the planned 50,000 cells.
 
 ## Layout of the repository
