@@ -760,10 +760,13 @@ it, so the stock DRC and LVS decks apply.
        the global router gives them M6 and M7 alone (see Clock tree). The
        detailed router takes those layers as a guide only, so these nets are
        routed first and alone, with M2 to M5 blocked everywhere but within
-       0.8 um of their pins, and are held as special wires while the other
-       nets are routed; then they get their routed wires back
-       (flow/trunk_hold.tcl). The ECO holds them the same way. The rule
-       report judges the routed wires on the final database.
+       0.6 um of their pins (openings one row high), and are held as special
+       wires while the other nets are routed; then they get their routed
+       wires back (flow/trunk_hold.tcl). The ECO holds them the same way.
+       The rule report judges the routed wires on the final database. Not
+       met: 125 trunks still jog below M6 away from their own pins (657
+       pieces, run 19), also when routed again with only their own
+       openings free (run 21).
    * - One site of padding on each side of scan flops, clock gates and cells
        with five or more signal pins
      - Padding is set on those masters before global placement and kept at
