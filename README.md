@@ -165,16 +165,15 @@ whose cells are not yet legal. The checks differ from those on a legal placement
 `signoff` fails a job only with SIGNOFF FAIL or ERROR, so a row of the pending list shows as
 open and CI passes.
 
-From a clean clone, CI took 13.1 minutes on 8 threads at commit 0d87584 with nothing else
-running, against an aim of 20. At commit aeb36ba, with the layout flow beside it on 8 more
-threads, it took 14.1 minutes:
+From a clean clone with an empty HOME (`.ci/run`), CI took 9.5 minutes on 8 threads at
+commit 032ad46 with nothing else running, against an aim of 20:
 
 | stage | longest job | minutes |
 |---|---|---|
-| 1 | `ci-function` (mutants 9.1, with bench and coverage beside them) | 9.1 |
-| 2 | `ci-global-place` | 1.8 |
-| 3 | `ci-early` | 3.2 |
-| all | | 14.1 |
+| 1 | `ci-function` (bench, coverage and mutants), with `ci-floorplan` (4.6) beside it | 6.5 |
+| 2 | `ci-global-place` | 1.2 |
+| 3 | `ci-early` | 1.8 |
+| all | | 9.5 |
 
 `make signoff` has not been timed as one run. Its stages took, in runs 18 and 19: the
 floorplan 2 minutes and placement 16 on 8 threads, the tree stage 25 and global routing 37 on
