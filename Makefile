@@ -121,9 +121,10 @@ own-check-faults:
 # Builds the layout to GDS, extracts it as sign-off does, repairs it on that
 # extraction by the ECO stage, then runs the sign-off command on the ECO's
 # layout and records its figures, then the own checks. Every part runs, and
-# any failure fails.
+# any failure fails. The extraction reads the routed layout of FLOW_VARIANT.
 signoff: flow-final
-	signoff run $(CONFIG) -j 12 --only parasitics --out $(FLOW_ECO_INPUT) || test -f $(FLOW_ECO_SPEF)/SS.spef
+	signoff run $(CONFIG) -j 12 --only parasitics -D variant=$(FLOW_VARIANT) --out $(FLOW_ECO_INPUT) \
+	  || test -f $(FLOW_ECO_SPEF)/SS.spef
 	$(MAKE) --no-print-directory flow-eco-only
 	status=0; \
 	signoff run $(CONFIG) -j 12 -D variant=eco --record || status=1; \

@@ -657,9 +657,17 @@ Clock tree
   grew from 215 to 335 ps at WC. The ECO splits again at 70 ps on
   sign-off's extraction.
 - Port registers: sign-off holds the registers on port paths to within
-  58.8 ps of the registers' mean arrival. The ECO gives the port flops
-  clocked more than 50 ps ahead of the mean a BUFx4 of their own on their
-  leaf net (two in series beyond 85 ps; flow/port_skew.tcl).
+  58.8 ps of the registers' mean arrival. The trunk reaches the west
+  columns up to 88 ps before the east ones at SS (run 19's extraction),
+  because east of the centre its nodes sit off the mid-height line around
+  the SRAMs and its nets run up to twice as long; the west port registers
+  were then up to 96 ps ahead of the mean. The ECO balances the tree on
+  the extraction (flow/clock_balance.tcl): every clock cell whose registers
+  are all within 40 ps of the mean or later takes its SLVT twin (same
+  footprint and pins, about 16% faster at SS), which brings the late
+  branches and the mean earlier, and a tap whose earliest register is
+  still more than 45 ps ahead gets a BUFx4 behind each of its leaf
+  drivers.
 - After the tree the constraints are read again, so that the port budgets
   count from the registers' mean clock arrival, and timing is repaired at
   the slow and the fast corner with 20 ps of hold margin. Scan enable and

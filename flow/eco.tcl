@@ -22,19 +22,27 @@ estimate_parasitics -placement
 # are read again here, ahead of the extraction: with the tree stage's
 # reference, run 18's ECO met hold at the scan outputs by its own count,
 # and sign-off found 7 of them short by up to 9.6 ps.
-set ::clock_tree_built 1
-source $::env(FUNC_SDC_FILE)
-set_propagated_clock [all_clocks]
-foreach { corner file } { WC SS BC FF } {
-  set spef [file join $::env(RESULTS_DIR) signoff_$file.spef]
-  if { ![file exists $spef] } {
-    utl::error FLW 981 "ECO: $spef is missing; run a whole sign-off run first"
+# Scan enable and test mode stay free, so that repair also sees the shift
+# paths' hold.
+proc read_extraction { } {
+  foreach { corner file } { WC SS BC FF } {
+    set spef [file join $::env(RESULTS_DIR) signoff_$file.spef]
+    if { ![file exists $spef] } {
+      utl::error FLW 981 "ECO: $spef is missing; run a whole sign-off run first"
+    }
+    read_spef -corner $corner $spef
   }
-  read_spef -corner $corner $spef
 }
-set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports test_mode]
+proc read_constraints { } {
+  set ::clock_tree_built 1
+  source $::env(FUNC_SDC_FILE)
+  set_propagated_clock [all_clocks]
+  read_extraction
+  set_propagated_clock [all_clocks]
+  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports test_mode]
+}
+read_constraints
 source [file join [file dirname [info script]] rules.tcl]
 source [file join [file dirname [info script]] trunk_hold.tcl]
 set block [ord::get_db_block]
@@ -55,6 +63,7 @@ foreach net [$block getNets] {
 # on a trunk net also keep their places, since the trunk's wire ends on
 # their pins.
 set trunk_cells {}
+set initial_trunks [lmap net [trunk_nets] { $net getName }]
 foreach net [trunk_nets] {
   set_dont_touch [get_nets [$net getName]]
   foreach iterm [$net getITerms] {
@@ -88,6 +97,16 @@ foreach net [$block getNets] {
   dict set before [$net getName] [net_pins $net]
 }
 
+# PORT REGISTERS AGAINST THE MEAN (clock_balance.tcl)
+# The late branches of the tree take their SLVT twins before the
+# incremental global route starts: with it running, the swap of a trunk
+# buffer marked the trunk net for a new route, which took its wire away
+# (run 24's first attempt stopped with FLW-0991).
+source [file join [file dirname [info script]] clock_balance.tcl]
+speed_late_branches 40
+estimate_parasitics -placement
+read_extraction
+
 # TIMING REPAIR ON THE ROUTED PARASITICS
 remove_fillers
 global_route -start_incremental
@@ -106,16 +125,40 @@ utl::info FLW 984 "ECO: [llength $split_nets] leaf clock nets split for clock sl
 # stopped with EST-0104 (inconsistent parasitics state) after the single
 # estimate and extraction above (run 22).
 estimate_parasitics -placement
-foreach { corner file } { WC SS BC FF } {
-  read_spef -corner $corner [file join $::env(RESULTS_DIR) signoff_$file.spef]
+read_extraction
+
+# Taps still early after the swap are delayed, one stage a pass
+foreach pass { 1 2 3 } {
+  if { [balance_taps 45] == {} } {
+    break
+  }
+  estimate_parasitics -placement
+  read_extraction
 }
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
+balance_taps 1e9
+
 # Slew first: the routed wires left pins over the 320 ps limit that
 # repair_design had met on global-route parasitics. It keeps 5% of margin,
-# since run 18 left 3 pins at 320.6 ps.
+# since run 18 left 3 pins at 320.6 ps. The nets that the ECO makes are
+# estimated as if on M2, the most resistive routing layer: run 19's ECO
+# drove 14 clock-gate scan enables over 114 um from one BUFx24 (net37041),
+# which met the limit on the platform's average wire and reached 344 ps on
+# its routed wire. The constraints are read again, since the SLVT twins and
+# the tap delays moved the registers' mean arrival.
+set_wire_rc -signal -layer M2
+estimate_parasitics -placement
+read_constraints
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 repair_design -slew_margin 5 -cap_margin 5 -verbose
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 2000 -verbose
+# Timing repair estimates its new nets on the platform's average wire again
+source $::env(LAYER_PARASITICS_FILE)
+estimate_parasitics -placement
+read_extraction
+# Buffer removal merges two nets' global routes, and with the tap delays'
+# nets in the incremental route it stopped with GRT-0703 (no segment at a
+# pin) at its first move (run 23; run 20 also stopped there).
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 2000 -skip_buffer_removal -verbose
 unset_dont_use [get_lib_cells HB4xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 10 -max_passes 2000 -verbose
 
@@ -200,8 +243,18 @@ global_route -end_incremental
 # Pin access is found for every pin first: the router writes the access
 # points of all pins at its end, and stopped there (DRT-0300) on the held
 # trunks' pins, which it had not seen (run 13).
+# The nets between a leaf driver and its delay buffer (clock_balance.tcl)
+# drive no register and count as trunks; they are new and routed with the
+# other nets.
+set new_trunks {}
+foreach net [trunk_nets] {
+  if { [$net getName] ni $initial_trunks } {
+    lappend new_trunks [$net getName]
+  }
+}
+utl::info FLW 987 "ECO: [llength $new_trunks] new clock nets above the leaf level"
 pin_access
-hold_trunks
+hold_trunks $new_trunks
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -no_pin_access -verbose 1
 release_trunks
 

@@ -176,11 +176,15 @@ proc route_trunks_alone { route_args } {
   }
 }
 
-# Holds the routed trunks as special wires
-proc hold_trunks { } {
+# Holds the routed trunks as special wires. Trunk nets named in unrouted
+# (made by an ECO) are routed with the other nets instead.
+proc hold_trunks { { unrouted {} } } {
   set ::trunk_wires [dict create]
   foreach net [trunk_nets] {
     set wire [$net getWire]
+    if { $wire == "NULL" && [$net getName] in $unrouted } {
+      continue
+    }
     if { $wire == "NULL" } {
       utl::error FLW 991 "Clock trunk [$net getName] is not routed"
     }
