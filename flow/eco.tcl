@@ -157,8 +157,10 @@ estimate_parasitics -placement
 read_extraction
 # Buffer removal merges two nets' global routes, and with the tap delays'
 # nets in the incremental route it stopped with GRT-0703 (no segment at a
-# pin) at its first move (run 23; run 20 also stopped there).
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 2000 -skip_buffer_removal -verbose
+# pin) at its first move (run 23; run 20 also stopped there). Setup keeps
+# 10 ps of margin: run 24's repair met +0.8 ps by its own count, and
+# sign-off read -6.5 ps on the same path.
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 2000 -skip_buffer_removal -verbose
 unset_dont_use [get_lib_cells HB4xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 10 -max_passes 2000 -verbose
 
