@@ -667,7 +667,11 @@ Clock tree
   footprint and pins, about 16% faster at SS), which brings the late
   branches and the mean earlier, and a tap whose earliest register is
   still more than 45 ps ahead gets a BUFx4 behind each of its leaf
-  drivers.
+  drivers. Port skew then passes at every corner (run 25: 39.8, 43.5 and
+  46.8 ps). Paths from the west columns into the swapped branches lose
+  setup by the same shift, and repair in the ECO does not win all of it
+  back (run 25: -17.3 ps at SS on 14 endpoints); the balance belongs in
+  the tree stage, so that the flow's own repairs see it (runs 23 to 27).
 - After the tree the constraints are read again, so that the port budgets
   count from the registers' mean clock arrival, and timing is repaired at
   the slow and the fast corner with 20 ps of hold margin. Scan enable and

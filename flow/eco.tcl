@@ -102,14 +102,8 @@ foreach net [$block getNets] {
 # incremental global route starts: with it running, the swap of a trunk
 # buffer marked the trunk net for a new route, which took its wire away
 # (run 24's first attempt stopped with FLW-0991).
-# Cells whose registers all lie within 20 ps of the mean or later are
-# swapped. With 40, run 25 moved the mean 35.6 ps earlier, its latest port
-# register came to +39.8 ps, and paths from the west columns into the
-# swapped branches lost up to 45 ps of setup; with 20 the mean moved
-# 21.5 ps, and setup repair ended at -11.8 ps by its own count against
-# -25.0 ps (run 26).
 source [file join [file dirname [info script]] clock_balance.tcl]
-speed_late_branches 20
+speed_late_branches 40
 estimate_parasitics -placement
 read_extraction
 
@@ -143,58 +137,9 @@ foreach pass { 1 2 3 } {
 }
 balance_taps 1e9
 
-# HOLD BUFFERS ON LATE PATHS
-# The balance moves the late branches' registers earlier, so they gain hold
-# slack and lose setup on paths from the west columns. Hold repair had put
-# delay buffers on some of those paths: run 25's sign-off missed setup by up
-# to 17.3 ps at the tracker's sideband write registers, on paths through one
-# to three hold buffers of about 27 ps each at SS. A hold buffer on a path
-# under the setup margin whose output keeps at least 30 ps of hold slack is
-# bypassed: its loads join its input net and it is taken out. This is done
-# on the database: the resizer's buffer removal merges the two nets' global
-# routes, which stopped with GRT-0703 (runs 20 and 23).
-set spare {}
-foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
-  -slack_max 10 -sort_by_slack] {
-  foreach point [get_property $path points] {
-    set inst [[get_property $point pin] instance]
-    if { $inst == "NULL" } {
-      continue
-    }
-    set name [get_full_name $inst]
-    if { [regexp {^hold[0-9]+$} $name] && $name ni $spare } {
-      lappend spare $name
-    }
-  }
-}
-set bypassed 0
-foreach name $spare {
-  set buffer [$block findInst $name]
-  if { [get_property [get_pins $name/Y] slack_min] < 30 } {
-    continue
-  }
-  set input [[$buffer findITerm A] getNet]
-  set output [[$buffer findITerm Y] getNet]
-  if { [$output getBTerms] != {} } {
-    continue
-  }
-  foreach iterm [$output getITerms] {
-    if { [$iterm isInputSignal] } {
-      $iterm disconnect
-      $iterm connect $input
-    }
-  }
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $output
-  incr bypassed
-}
-utl::info FLW 988 "ECO: $bypassed of [llength $spare] hold buffers on paths under the setup margin bypassed"
-estimate_parasitics -placement
-read_extraction
-
 # Slew first: the routed wires left pins over the 320 ps limit that
-# repair_design had met on global-route parasitics. It keeps 10% of margin:
-# with 5%, run 18 left 3 pins at 320.6 ps and run 25 two at 323.1 ps. The nets that the ECO makes are
+# repair_design had met on global-route parasitics. It keeps 5% of margin,
+# since run 18 left 3 pins at 320.6 ps. The nets that the ECO makes are
 # estimated as if on M2, the most resistive routing layer: run 19's ECO
 # drove 14 clock-gate scan enables over 114 um from one BUFx24 (net37041),
 # which met the limit on the platform's average wire and reached 344 ps on
@@ -205,7 +150,7 @@ estimate_parasitics -placement
 read_constraints
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-repair_design -slew_margin 10 -cap_margin 5 -verbose
+repair_design -slew_margin 5 -cap_margin 5 -verbose
 # Timing repair estimates its new nets on the platform's average wire again
 source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
@@ -216,10 +161,8 @@ read_extraction
 # 10 ps of margin: run 24's repair met +0.8 ps by its own count, and
 # sign-off read -6.5 ps on the same path.
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 2000 -skip_buffer_removal -verbose
-# Hold keeps 15 ps of margin: run 25's repair met +10.1 ps by its own
-# count, and sign-off read -1.4 ps at FF on a sideband scan input.
 unset_dont_use [get_lib_cells HB4xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin 15 -max_passes 2000 -verbose
+repair_timing -hold -hold_margin 10 -max_passes 2000 -verbose
 
 # HOLD LEFT BY REPAIR
 # Hold repair can stall on single endpoints and stop with RSZ-0064: after
@@ -232,7 +175,7 @@ set mended 0
 for { set round 1 } { $round <= 4 } { incr round } {
   # The paths go stale at the first edit, so their endpoints are read first
   set endpoints {}
-  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 15] {
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 10] {
     lappend endpoints [get_full_name [get_property $path endpoint]]
   }
   set count 0
@@ -294,6 +237,8 @@ foreach net [$block getNets] {
 }
 utl::info FLW 980 "ECO: $changed nets to route again"
 
+global_route -end_incremental
+
 # DETAILED ROUTING OF THE CHANGED NETS
 # The router also works on the violations that the routed database still
 # has, and runs to its own end.
@@ -302,9 +247,7 @@ utl::info FLW 980 "ECO: $changed nets to route again"
 # trunks' pins, which it had not seen (run 13).
 # The nets between a leaf driver and its delay buffer (clock_balance.tcl)
 # drive no register and count as trunks; they are new and routed with the
-# other nets. The trunks are held before the incremental global route
-# ends: in one ECO on run 25's database that route took the wire of a
-# column net whose pins had not changed (FLW-0991 at the hold).
+# other nets.
 set new_trunks {}
 foreach net [trunk_nets] {
   if { [$net getName] ni $initial_trunks } {
@@ -314,7 +257,6 @@ foreach net [trunk_nets] {
 utl::info FLW 987 "ECO: [llength $new_trunks] new clock nets above the leaf level"
 pin_access
 hold_trunks $new_trunks
-global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -no_pin_access -verbose 1
 release_trunks
 

@@ -1,10 +1,12 @@
-Runs 23 to 25: clock balance in the ECO
+Runs 23 to 27: clock balance in the ECO
 =======================================
 
 Runs 23 and 24 are ECO stages on run 18's routed database (commit 9d915ac,
 the same database as run 19's ECO). Run 25 is the route stage of the head
 commit's tree (the span-limited groups of commit c2a53c4, run 21) with the
-ECO stage of commit 65ce920 and its whole ``signoff run``.
+ECO stage of commit 65ce920 and its whole ``signoff run``, recorded. Runs
+26 and 27 are later ECO stages on run 25's routed database. The head
+commit's ECO script is run 25's.
 
 Diagnosis: where the early port registers come from
 ---------------------------------------------------
@@ -192,3 +194,104 @@ of the five worst passes one to three hold buffers of about 27 ps, put
 there by the hold repair of earlier stages. The slew pins are on a net
 that the ECO did not change (``net20161``, a BUFx2 driving three write-pair
 registers). IR drop 0.89% and 1.47%, power 85.9 mW.
+
+Run 25, second ECO, and run 26: less swap, spare hold buffers
+-------------------------------------------------------------
+
+Both ran on run 25's routed database and extraction, each into a variant
+of its own, and both stopped at the trunk hold before detailed routing:
+
+.. code-block:: text
+
+   [ERROR FLW-0991] Clock trunk clktrunk_4_12_clk is not routed     (run 25, second ECO)
+   [ERROR FLW-0991] Clock trunk clktrunk_0_0_clk is not routed      (run 26)
+
+The nets' pins had not changed (the repaired database still had their
+wires), so the incremental global route, which ran for about 15 minutes
+over 5,548 and 6,079 changed nets, had taken the wires. From commit 838b90d
+the trunks are held before that route ends.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - ECO's own count
+     - Run 25
+     - Run 25, second
+     - Run 26
+   * - SLVT twins (swap threshold)
+     - 2,132 (40 ps)
+     - 2,132 (40 ps)
+     - 1,644 (20 ps)
+   * - Mean arrival before and after
+     - 622.6, 587.0 ps
+     - 622.6, 587.0 ps
+     - 622.6, 601.1 ps
+   * - Taps delayed, leaf nets
+     - 2, 7
+     - 2, 7
+     - 4, 39
+   * - Earliest register against the mean
+     - -40.5 ps
+     - -40.5 ps
+     - -44.6 ps
+   * - Hold buffers bypassed
+     - no step
+     - 1 of 17 (40 ps room)
+     - 3 of 17 (30 ps room)
+   * - Setup after repair (10 ps margin)
+     - -25.0 ps
+     - -28.3 ps
+     - -11.8 ps
+   * - Hold after repair
+     - +10.1 ps (10 ps margin)
+     - +15.0 ps (15 ps margin)
+     - +15.0 ps (15 ps margin)
+
+The second ECO of run 25 also kept 10% slew margin in repair design and 15
+ps of hold margin, which took 122 hold buffers against 9. Run 26 swapped
+only the cells whose registers all lie within 20 ps of the mean or later,
+and setup repair ended 13 ps better than run 25's.
+
+Run 27: run 26's settings with the trunks held before the route ends
+--------------------------------------------------------------------
+
+Commit 838b90d holds the trunks before the incremental global route ends.
+The ECO then ran through (its repair identical to run 26's: setup -11.8 ps
+and hold +15.0 ps by its own count), but its detailed route began with
+35,341 violations, against 6,615 in run 25's ECO, and converged to zero
+over five iterations. Sign-off (not recorded; ``-D variant=eco4``) read
+much worse wires than the ECO had assumed:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.0587 ns (at least 0), u_apb.cfg_bank_lsb[0]$_SDFFE_PP1P_/QN to u_tracker.sb_wr_sig_id[2]$_DFFE_PP_/D; 18 of 40133 endpoints miss, by 0.2897 ns in all
+   fail slew/func/SS: 4 pins over; worst _099588_/B 0.3572 ns (at most 0.32), place18673/A 0.3546 ns (at most 0.32)
+
+Hold passed at every corner. The rule report found 818 pieces off M6 and
+M7 on 202 trunk nets (39 of them the new nets of the tap delays). The ECO
+script went back to run 25's (commit 65ce920), which is the head commit's.
+
+Clean checkout
+--------------
+
+``make signoff`` ran from a clean clone of commit 5206114 with an empty
+HOME, beside runs 26 and 27. Its placement database (3_place.odb) has the
+same checksum as variant ``b``'s, and its detailed route (5_2_route.odb)
+too, so the flow from synthesis to the routed layout repeats run 25's
+exactly at the pinned thread counts. It was stopped at the ECO stage,
+which by then ran run 27's script (pulled into the clone, a change to the
+ECO script and the records alone), so it has no sign-off of its own.
+
+What stays open
+---------------
+
+- Setup at SS (run 25: -17.3 ps on 14 endpoints) and hold at FF (-1.4 ps
+  on one), both brought by the clock balance in the ECO; data slew on two
+  pins of a net that the ECO did not touch (323.1 ps). Each is a row in
+  signoff/pending.
+- The balance belongs in the tree stage, where the flow's own repairs
+  would see the balanced clocks. The tree stage's estimate shows half of
+  the routed east-west offset, so a balance there would be built from the
+  estimate and finished in the ECO. Not run.
+- Rule (c): 818 pieces on 170 trunk nets (run 25).

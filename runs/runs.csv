@@ -36,3 +36,7 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 19_eco,signoff,0.0066,,0.0010,,0,16255
 21_span_groups,cts,-0.0511,-8.271,0.0000,,,
 21_span_groups,global_route,-0.0274,-0.083,0.0142,0,,
+24_eco_slvt_balance,signoff,-0.0065,,0.0046,,0,16243
+25_span_tree_balance,detail_route,,,,,0,
+25_span_tree_balance,signoff,-0.0173,-0.1015,-0.0014,,0,16358
+27_trunks_held_early,signoff,-0.0587,-0.2897,,,0,
