@@ -96,11 +96,12 @@ the delay outside the block within the cycle:
      - 4.0 ns
      - Cluster control, west edge
 
-The budgets count from the registers' mean clock arrival. On the run 19
-layout, 214 of the 966 port registers of ``clk`` are clocked more than
-58.8 ps (5% of the period) ahead of that mean at SS, up to 95.7 ps, and 105
-at TT (open, among the pending sign-off items): the chip should time the ports on the Liberty
-models, whose arcs carry each port's own registers' clock arrival.
+The budgets count from the registers' mean clock arrival. On the run 25
+layout (not signed off) every port register of ``clk`` lies within 58.8 ps
+(5% of the period) of that mean at SS, TT and FF: at most 39.8, 43.5 and
+46.8 ps, each at ``u_rob.lmem_wr_data[161]``, a late register. The chip
+should still time the ports on the Liberty models, whose arcs carry each
+port's own registers' clock arrival.
 
 Every input is assumed driven by a ``BUFx2_ASAP7_75t_L`` and every output
 loaded with 5 fF. The ``clk`` period is 1.176 ns with 35 ps of setup and 8 ps
@@ -114,8 +115,10 @@ Clocks
   between them is needed, and the block synchronizes every crossing itself.
 - The clock trees are inside the block. The Liberty model gives the insertion
   delay from each clock pin, which the chip's clock tree balances against.
-  On the run 19 layout (not signed off) the registers' late clock arrivals
-  are (layout report):
+  On the run 25 layout (not signed off) the registers' late clock arrivals
+  are (layout report). The ECO clocks the late branches of the ``clk`` tree
+  with SLVT cells (plan, section Clock tree), which brought the spread from
+  334 ps (run 19) to 121 ps at WC:
 
   .. list-table::
      :header-rows: 1
@@ -129,26 +132,26 @@ Clocks
        - Spread
      * - ``clk``
        - WC
-       - 507 ps
-       - 841 ps
-       - 612 ps
-       - 334 ps
+       - 546 ps
+       - 668 ps
+       - 587 ps
+       - 121 ps
      * - ``clk``
        - BC
-       - 321 ps
-       - 535 ps
-       - 395 ps
-       - 215 ps
+       - 356 ps
+       - 465 ps
+       - 393 ps
+       - 109 ps
      * - ``pclk``
        - WC
        - 117 ps
-       - 153 ps
-       - 124 ps
+       - 154 ps
+       - 123 ps
        - 37 ps
      * - ``pclk``
        - BC
        - 64 ps
-       - 83 ps
+       - 84 ps
        - 67 ps
        - 20 ps
 - In scan shift both clocks run at 100 MHz. They can come from one tester
@@ -298,8 +301,8 @@ Power
   down to the straps adds to it, so the chip must keep its own share within
   what remains of its total budget.
 - The power at the workload's activity is given by the sign-off power check
-  and kept in the run records: 84.1 mW on the run 19 layout, for which the
-  sign-off IR check read 0.94% on VDD and 1.22% on VSS (6.6 and 8.5 mV),
+  and kept in the run records: 85.9 mW on the run 25 layout, for which the
+  sign-off IR check read 0.89% on VDD and 1.47% on VSS (6.2 and 10.3 mV),
   within the 2% held to here (the layout is not signed off).
 
 

@@ -10,48 +10,47 @@ OpenROAD-flow-scripts.
 
 ![routed layout](runs/routed.png)
 
-The design is **not signed off**. Its latest layout (run 19) is routed to a GDS and repaired
-by a scripted ECO. The recorded whole `signoff run` of it ends SIGNOFF OPEN: 26 checks pass,
-among them slack at every corner in both modes, DRC, LVS, IR drop and clock slew, and two stay
-open. Port skew (`clocks`): 214 of 966 port registers are clocked up to 95.7 ps ahead of the
-registers' mean at SS, against 58.8 ps (105 at TT, 1 at FF). Data slew (`electrical`): eight
-clock-gate scan-enable pins are over the 320 ps limit, at up to 344 ps. The manufacturability
-rule report fails rule (c): 657 clock trunk pieces lie off M6 and M7. Each open item is in
+The design is **not signed off**. Its latest layout (run 25) is the head commit's flow routed to
+a GDS and repaired by the scripted ECO, whose clock balance brings the port registers within the
+port skew limit. The recorded whole `signoff run` of it ends SIGNOFF FAIL: 26 checks pass, among
+them `clocks` (port skew and clock slew at every corner), DRC, LVS and IR drop, and two fail.
+Slack: setup misses by 17.3 ps at SS on 14 of 40,133 endpoints and hold by 1.4 ps at FF on one.
+Data slew (`electrical`): two register inputs reach 323.1 ps against 320 ps. The manufacturability
+rule report fails rule (c): 818 clock trunk pieces lie off M6 and M7. Each open item is in
 `signoff/pending` with its figure; release 1.0 is not marked.
 
 ## Targets and results
 
-The figures come from run 19 unless marked. Run 18 is the flow from the floorplan to GDS at
-commit 9d915ac, on run 12's netlist (synthesis did not change). Run 19 is the ECO stage of
-commit 0d9248b on run 18's routed database, with its whole `signoff run`. The run records
-12 to 18 and `runs/signoff.csv` hold them. At the head commit the floorplan and route stages
-are run 18's and the ECO script is run 19's (fa1efe0 only makes it re-read the extraction
-also when no net was split). The tree stage differs: commit c2a53c4 limits the span of the
-clock gates' and leaf buffers' groups, judged at global route only (run 21).
+The figures come from run 25 unless marked, and the run record "Runs 23 to 27" holds them with
+`runs/signoff.csv` (recorded). Run 25 is the head commit's flow: the tree stage of commit c2a53c4
+(span-limited groups, run 21), routed, with the ECO stage of commit 65ce920, which is the head
+commit's ECO script. A clean clone of commit 5206114 (`make signoff`, empty HOME) repeated its
+placement and detailed route byte for byte; that run was stopped at the ECO stage and has no
+sign-off of its own. Run 24 is the same ECO on run 18's routed database.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 850 MHz (1.176 ns) | setup met at SS, TT and FF in both modes: +6.6 ps worst (SS) | run 19, `signoff run` |
-| hold | met at every corner | met: +1.0 ps worst (FF, a sideband scan input), output hold +26.8 ps | run 19, `signoff run` |
+| core clock at SS, 0.63 V, 100 C | 850 MHz (1.176 ns) | **missed**: setup -17.3 ps at SS on 14 endpoints (paths from the west columns into the tree's SLVT branches); met at TT (+143.9 ps) and FF (+211.6 ps); run 24: -6.5 ps on 3 | run 25, `signoff run` |
+| hold | met at every corner | **missed** by 1.4 ps at FF on one sideband scan input; output hold +22.7 ps | run 25, `signoff run` |
 | local-memory rate, all channels active | at least 990 beats per 1000 cycles | 996, with descriptor reads inside the window | bench `workload` |
 | semaphore increment to dependent read | at most 10 cycles | 9 | bench `sem_latency` |
 | issue arbiter | different channels back to back | 21 reads, 15 back-to-back pairs of different channels before the first response; no cycle lost to the arbiter | bench `arbiter` |
 | outline | fixed at RTL freeze, 56,190 to 56,215 um2 | die 502.79 x 111.78 um, 56,202.3 um2 | `signoff run` (goals) |
-| size | about 50,000 cells | 96,635 at synthesis, 88,055 logic cells without buffers and ties; 113,327 placed | run 19, `signoff run` |
-| SLVT share | at most 28% | 5.6% (6,386 of 113,327 cells) | run 19, layout report |
-| clock tree | trunk on M6 and M7, skew and insertion recorded | `clk` insertion 612 ps (WC) and 395 ps (BC) on average, spread 334 and 215 ps over 17,932 registers (layout report); clock slew at TT 53.9 ps, none over 60 ps; port skew 95.7 ps (SS), 77.9 ps (TT), 67.9 ps (FF) against 58.8 ps | run 19, `signoff run` |
-| clock trunk layers | only M6 and M7 above the leaf level | 657 pieces of 9,902 off M6 and M7, on 125 of 153 trunk nets (excerpt `runs/19_rules.txt`) | runs 18 and 19, rule report |
-| scan | 16 chains, one on `pclk`, shift checked | 15 chains of `clk` flops and one of `pclk` flops (18,020 scan flops); the shift simulation passes on the final netlist (1,260 cycles) | run 19, own checks |
+| size | about 50,000 cells | 96,635 at synthesis, 88,055 logic cells without buffers and ties; 113,733 placed | run 25, layout report |
+| SLVT share | at most 28% | 7.7% (8,702 of 113,733 cells) | run 25, layout report |
+| clock tree | trunk on M6 and M7, skew and insertion recorded | `clk` insertion 587 ps (WC) and 393 ps (BC) on average, spread 121 and 109 ps over 17,932 registers (run 19: 334 and 215); clock slew at TT 42.9 ps, none over 60 ps; port skew 39.8 ps (SS), 43.5 ps (TT), 46.8 ps (FF) against 58.8 ps (run 19: 95.7 ps) | run 25, layout report and `signoff run` |
+| clock trunk layers | only M6 and M7 above the leaf level | **not met**: 818 pieces of 11,448 off M6 and M7, on 170 trunk nets (excerpt `runs/25_rules.txt`) | run 25, rule report |
+| scan | 16 chains, one on `pclk`, shift checked | 15 chains of `clk` flops and one of `pclk` flops (18,020 scan flops); the shift simulation passes on the final netlist (1,260 cycles) | run 25, own checks |
 | layers | signals M1 to M7, power M8 and M9 | held | floorplan check, rule report |
 | pins | NoC south, local memory and semaphores north, APB, clocks and scan west | held | floorplan check |
-| placement padding, reserved M6 and M7 tracks | rules applied | 0 violations of 34,647 padded cells and 537,148 M6 and M7 shapes | run 19, rule report |
-| detailed routing | clean | 0 router violations with no iteration cap (run 18, 24.5 minutes on 14 threads; the ECO route too); `routing` passes | runs 18 and 19 |
-| LVS | clean | passes | run 19, `signoff run` |
-| DRC | no class of error beyond a stock block's | passes: no marker outside the 16 rules that stock blocks break, in the 123 of 612 windows read | run 19, `signoff run` |
-| static IR drop | at most 2% per rail | VDD 0.94% (6.56 mV), VSS 1.22% (8.52 mV) | run 19, `signoff run` |
-| data slew and capacitance | Liberty's limits | 8 pins over 320 ps (up to 344 ps at FF), none over capacitance | run 19, `signoff run` |
-| power on the workload | recorded | 84.1 mW (TT) | run 19, `signoff run` |
-| equivalence with the RTL | proved | `rtl` and `equiv` pass | run 19, `signoff run` |
+| placement padding, reserved M6 and M7 tracks | rules applied | 0 violations of 35,023 padded cells and 534,987 M6 and M7 shapes | run 25, rule report |
+| detailed routing | clean | 0 router violations with no iteration cap (run 25's route and its ECO route); `routing` passes | run 25 |
+| LVS | clean | passes | run 25, `signoff run` |
+| DRC | no class of error beyond a stock block's | passes | run 25, `signoff run` |
+| static IR drop | at most 2% per rail | VDD 0.89% (6.2 mV), VSS 1.47% (10.3 mV) | run 25, `signoff run` |
+| data slew and capacitance | Liberty's limits | **missed** on 2 pins: 323.1 and 322.6 ps at SS against 320 ps, none over capacitance; run 24: none over | run 25, `signoff run` |
+| power on the workload | recorded | 85.9 mW (TT) | run 25, `signoff run` |
+| equivalence with the RTL | proved | `rtl` and `equiv` pass | run 25, `signoff run` |
 
 ## Status
 
@@ -65,46 +64,45 @@ Closed:
   table. Both Murphi models pass (`make model`).
 - Every unit at full size. `NUM_CHANNELS` is 24, nearest the planned size (run 01).
 - All eleven bench runs pass, coverage and mutants reach the command's bars, and gatesim
-  passes on the synthesized and the final netlist (run 19). CI runs them.
+  passes on the synthesized and the final netlist (run 25). CI runs them.
 - The four-state reset simulation passes and fails on its bad input. The scan shift
-  simulation passes on run 19's netlist (16 chains, 1,260 cycles), and the layout report
-  passes (cells and macros 56.1% of the core, SLVT 5.6%).
-- Hand-off views from run 19 (`make views`): the views check passes (LEF outline, pins and
-  reserved tracks; Liberty pins at SS and FF; both SDCs; 1,041 port arcs within 60 ps of
-  sign-off at SS, largest difference 39.4 ps), excerpt in `runs/19_views_check.txt`. The
-  views come from a layout that is not signed off.
-- Slack: setup, hold, recovery, removal, output hold and pulse width at SS, TT and FF in both
-  modes (run 19).
-- DRC (run 19): the rail via has two cuts, so the router no longer takes it for signals
-  (V1.M1.EN.1, 354 markers in run 14), and the stacks' M8 pads keep clear of straps of both
-  nets (M8.S.1, 16 markers).
-- IR drop: 0.94% and 1.22% (run 19; run 14: 2.08% and 2.21%); the trunk buffers sit under
-  supply pairs whose straps both lie over their rows.
-- Clock slew at TT: 53.9 ps, none over 60 ps (run 19; run 14: 85.0 ps on 19 pins), with the
-  leaf splits moved to the tree stage.
-- Equivalence with the RTL (`rtl`), structure, crossings, equivalence of the final netlist,
-  placement, grid, macros, routing, LVS, parasitics, corners, power, SDC, constraints and
-  exceptions pass in the whole sign-off run (run 19).
-- Detailed routing converges to zero violations with no cap on its iterations (run 18), and
-  antenna repair runs (the kit has no antenna rules).
+  simulation passes on run 25's netlist (16 chains, 1,260 cycles), and the layout report
+  passes (cells and macros 56.3% of the core, SLVT 7.7%). The bad-input tests of the own
+  checks pass.
+- Port skew at SS, TT and FF (run 25; run 19: 95.7 ps on 214 of 966 port registers at SS).
+  The trunk reached the strip's west columns up to 88 ps before the east ones, because east of
+  the centre its nodes sit off the mid-height line around the SRAMs. The ECO now takes the
+  SLVT twin of every clock cell whose registers are all within 40 ps of the mean or later,
+  and delays the taps still more than 45 ps early by a stage (flow/clock_balance.tcl).
+- Clock slew at TT: 42.9 ps, none over 60 ps (run 25; run 19: 53.9 ps).
+- DRC, LVS, IR drop (0.89% and 1.47%), equivalence with the RTL (`rtl`), structure,
+  crossings, equivalence of the final netlist, placement, grid, macros, routing, parasitics,
+  corners, power, SDC, constraints and exceptions pass in the whole sign-off run (run 25).
+- Detailed routing converges to zero violations with no cap on its iterations (run 25's
+  route: 28 minutes on 14 threads, with other runs beside it), and antenna repair runs (the kit has no antenna rules).
+- The flow repeats itself: a clean clone's placement and detailed route have the same
+  checksums as run 25's.
 
 Open (each with its figure in `signoff/pending`):
 
-- Port skew at SS, TT and FF. Every register over the limit is clocked ahead of the mean: the
-  tree stage's leaf splits put part of the registers behind up to three more buffers, which
-  moved the mean later. Delaying the early port registers in the ECO (run 20) cost the
-  semaphore count paths, which those registers launch, 33 ps of setup, and was taken out.
-  The span-limited groups of commit c2a53c4 need 159 leaf splits instead of 337, and hold
-  after the tree reads 0.0 ps instead of -58.2 ps (run 21, to global route); they are not yet
-  routed.
-- Data slew on 8 scan-enable pins of clock gate clones in two channels.
-- Clock trunk layers (rule (c) of the rule report): 125 of the 153 trunk nets jog below M6
-  away from their own pins (657 pieces, runs 18 and 19). Neither pin-sized openings (run 18)
-  nor routing the offending trunks again in groups with only their own openings free (run
-  21: 138 nets before, 137 after) stopped it. The next step is trunks drawn on M6 and M7
-  tracks by the project's own script.
-- A second ECO round on run 19's layout, for the eight slew pins, stopped in repair (run
-  22).
+- Setup at SS: -17.3 ps on 14 endpoints (run 25). The balance clocks the east branches up to
+  45 ps earlier, and paths from the west columns into them, some through hold buffers of
+  earlier stages, lost that setup; repair in the ECO does not win it all back. Attempts: run
+  24 (run 18's tree, no setup margin) -6.5 ps on 3 endpoints; a smaller swap with hold
+  buffers bypassed (run 26) met -11.8 ps by the ECO's count but its route stopped; the same
+  with the trunks held earlier (run 27) read -58.7 ps. The next step is the balance in the
+  tree stage, so that the flow's own repairs see it.
+- Hold at FF: -1.4 ps on one sideband scan input (run 25).
+- Data slew on two register inputs of a net that the ECO did not change, 323.1 ps (run 25).
+- Clock trunk layers (rule (c) of the rule report): 818 pieces off M6 and M7 on the 170 trunk
+  nets (run 25; run 19: 657 on 153). Neither pin-sized openings (run 18) nor routing the
+  offending trunks again in groups with only their own openings free (run 21: 138 nets
+  before, 137 after) stopped it. The next step is trunks drawn on M6 and M7 tracks by the
+  project's own script.
+- Hand-off views: `make views` from run 25 is listed under Use; the committed excerpt
+  `runs/19_views_check.txt` is run 19's.
+- No `make signoff` ran end to end from a clean checkout: the clean clone was stopped at
+  the ECO stage.
 - The design is about twice the planned 50,000 cells.
 
 ## Layout of the repository
