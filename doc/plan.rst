@@ -621,7 +621,7 @@ Clock tree
   for 12 or fewer). The clock
   gates hang on the taps beside the leaf buffers, so a gated register is as
   many stages from the pin as an ungated one.
-- Routing: the 149 nets above the leaf level (root, repeaters, trunk,
+- Routing: the 163 nets above the leaf level (root, repeaters, trunk,
   taps) are the only clock nets that the global router sees as such, and
   take M6 and M7 alone. Leaf nets count as signals.
 - Every fourth M6 and M7 track is reserved by an obstruction, so the tree
@@ -768,17 +768,18 @@ it, so the stock DRC and LVS decks apply.
    * - Rule
      - How we meet it
    * - Clock trunks above the leaf level only on M6 and M7
-     - The project's own tree has 149 nets above the leaf level, and
+     - The project's own tree has 163 nets above the leaf level (run 25), and
        the global router gives them M6 and M7 alone (see Clock tree). The
        detailed router takes those layers as a guide only, so these nets are
        routed first and alone, with M2 to M5 blocked everywhere but within
        0.6 um of their pins (openings one row high), and are held as special
        wires while the other nets are routed; then they get their routed
-       wires back (flow/trunk_hold.tcl). The ECO holds them the same way.
-       The rule report judges the routed wires on the final database. Not
-       met: 125 trunks still jog below M6 away from their own pins (657
-       pieces, run 19), also when routed again with only their own
-       openings free (run 21).
+       wires back (flow/trunk_hold.tcl). The ECO holds them the same way;
+       the short nets that its tap delays add between a leaf driver and its
+       delay buffer are routed with the signals. The rule report judges the
+       routed wires on the final database. Not met: 818 pieces off M6 and
+       M7 on 170 trunk nets (run 25; run 19: 657 on 153), also when routed
+       again with only their own openings free (run 21).
    * - One site of padding on each side of scan flops, clock gates and cells
        with five or more signal pins
      - Padding is set on those masters before global placement and kept at
