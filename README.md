@@ -78,6 +78,11 @@ Closed:
 - DRC, LVS, IR drop (0.89% and 1.47%), equivalence with the RTL (`rtl`), structure,
   crossings, equivalence of the final netlist, placement, grid, macros, routing, parasitics,
   corners, power, SDC, constraints and exceptions pass in the whole sign-off run (run 25).
+- Hand-off views from run 25 (`make views`): the views check passes (LEF outline, pins and
+  reserved tracks; Liberty pins at SS and FF; both SDCs; 1,113 port arcs within 60 ps of
+  sign-off at SS, largest difference 37.5 ps), excerpt in `runs/25_views_check.txt`, and all 9
+  bad-input cases are rejected (`make views-faults`). The views come from a layout that is not
+  signed off.
 - Detailed routing converges to zero violations with no cap on its iterations (run 25's
   route: 28 minutes on 14 threads, with other runs beside it), and antenna repair runs (the kit has no antenna rules).
 - The flow repeats itself: a clean clone's placement and detailed route have the same
@@ -99,8 +104,6 @@ Open (each with its figure in `signoff/pending`):
   offending trunks again in groups with only their own openings free (run 21: 138 nets
   before, 137 after) stopped it. The next step is trunks drawn on M6 and M7 tracks by the
   project's own script.
-- Hand-off views: `make views` from run 25 is listed under Use; the committed excerpt
-  `runs/19_views_check.txt` is run 19's.
 - No `make signoff` ran end to end from a clean checkout: the clean clone was stopped at
   the ECO stage.
 - The design is about twice the planned 50,000 cells.
