@@ -176,12 +176,13 @@ commit 032ad46 with nothing else running, against an aim of 20:
 | 3 | `ci-early` | 1.8 |
 | all | | 9.5 |
 
-`make signoff` has not been timed as one run. Its stages took, in runs 18 and 19: the
-floorplan 2 minutes and placement 16 on 8 threads, the tree stage 25 and global routing 37 on
-8 threads, detailed routing with the trunk route 24.5 and the final stage 8 on 14 threads,
-the extraction for the ECO 6 on 12 threads, the ECO 22 on 12 threads, and the whole
-`signoff run` 25 to 33 on 10 to 12 threads: about three hours from the floorplan, with
-synthesis (about 15 minutes) before it on a clean checkout.
+`make signoff` has not been timed as one run. Its stages took, in runs 18, 19 and 25: the
+floorplan 2 minutes and placement 16 on 8 threads, the tree stage 25 to 35 and global routing
+37 to 48 on 8 threads, detailed routing with the trunk route 24.5 to 28 and the final stage 4
+to 8 on 14 threads, the extraction for the ECO 6 on 12 threads, the ECO 22 to 30 on 14
+threads, and the whole `signoff run` 22 to 33 on 10 to 12 threads: about three hours from the
+floorplan, with synthesis (about 4 minutes) before it on a clean checkout. The clean clone of
+run 25's commit reached the ECO stage about two hours after it started, beside other runs.
 
 Other targets:
 
