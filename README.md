@@ -166,15 +166,15 @@ whose cells are not yet legal. The checks differ from those on a legal placement
 `signoff` fails a job only with SIGNOFF FAIL or ERROR, so a row of the pending list shows as
 open and CI passes.
 
-From a clean clone with an empty HOME (`.ci/run`), CI took 9.5 minutes on 8 threads at
-commit 032ad46 with nothing else running, against an aim of 20:
+From a clean clone with an empty HOME (`.ci/run`), CI took 10.5 minutes on 8 threads at
+commit 5482016 with nothing else running, against an aim of 20:
 
 | stage | longest job | minutes |
 |---|---|---|
-| 1 | `ci-function` (bench, coverage and mutants), with `ci-floorplan` (4.6) beside it | 6.5 |
-| 2 | `ci-global-place` | 1.2 |
-| 3 | `ci-early` | 1.8 |
-| all | | 9.5 |
+| 1 | `ci-function` (bench, coverage and mutants), with `ci-floorplan` (5.1) beside it | 7.1 |
+| 2 | `ci-global-place` | 1.4 |
+| 3 | `ci-early` | 2.0 |
+| all | | 10.5 |
 
 `make signoff` has not been timed as one run. Its stages took, in runs 18, 19 and 25: the
 floorplan 2 minutes and placement 16 on 8 threads, the tree stage 25 to 35 and global routing
