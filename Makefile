@@ -119,16 +119,20 @@ own-check-faults:
 
 # WHOLE SIGN-OFF
 # Builds the layout to GDS, extracts it as sign-off does, repairs it on that
-# extraction by the ECO stage, then runs the sign-off command on the ECO's
-# layout and records its figures, then the own checks. Every part runs, and
+# extraction by the ECO stage, extracts the ECO's layout and repairs it
+# locally on that extraction by the ECO fix stage, then runs the sign-off
+# command on the fixed layout and records its figures, then the own checks. Every part runs, and
 # any failure fails. The extraction reads the routed layout of FLOW_VARIANT.
 signoff: flow-final
 	signoff run $(CONFIG) -j 12 --only parasitics -D variant=$(FLOW_VARIANT) --out $(FLOW_ECO_INPUT) \
 	  || test -f $(FLOW_ECO_SPEF)/SS.spef
 	$(MAKE) --no-print-directory flow-eco-only
+	signoff run $(CONFIG) -j 12 --only parasitics -D variant=eco --out $(FLOW_FIX_INPUT) \
+	  || test -f $(FLOW_FIX_SPEF)/SS.spef
+	$(MAKE) --no-print-directory flow-fix-only
 	status=0; \
-	signoff run $(CONFIG) -j 12 -D variant=eco --record || status=1; \
-	$(MAKE) --no-print-directory own-checks FLOW_VARIANT=eco || status=1; \
+	signoff run $(CONFIG) -j 12 -D variant=fix --record || status=1; \
+	$(MAKE) --no-print-directory own-checks FLOW_VARIANT=fix || status=1; \
 	$(MAKE) --no-print-directory own-check-faults || status=1; \
 	exit $$status
 
@@ -137,9 +141,9 @@ signoff: flow-final
 # the SDC of each mode, then their check against the final database, the
 # netlist and the port timing that the last whole sign-off run wrote for the
 # functional mode at SS. The views come from the layout that the last
-# `make signoff` judged, the ECO's, with that run's extraction.
+# `make signoff` judged, the ECO fix's, with that run's extraction.
 VIEWS_PORT_TIMING := $(FLOW_ROOT)/build/signoff/rosefinch_pfs/timing/func/SS/sta.tsv
-VIEWS_VARIANT ?= eco
+VIEWS_VARIANT ?= fix
 VIEWS_DB := $(FLOW_BUILD)/results/asap7/rosefinch_pfs/$(VIEWS_VARIANT)/6_final.odb
 
 views:

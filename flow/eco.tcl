@@ -1,51 +1,4 @@
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
-
-# CELLS
-# The flow's own stage scripts set the platform's dont-use list, and a run
-# script must set it itself: without it, run 14's repair_design drove long
-# wires with HB1xp67 (wire35413, 32 fF against 23). Hold repair alone may
-# use the HB4xp67 delay cell.
-set_dont_use $::env(DONT_USE_CELLS)
-
-# PARASITICS
-# The sign-off run's own extraction at its slow and fast corners stands in
-# for the flow's one SPEF, read for each corner of the flow. flow.mk copies
-# them in from the last whole sign-off run. Every net is estimated from
-# placement first, so that repair estimates the nets that it makes: with
-# the extraction alone, run 14's repair timed its new nets without wires and
-# left 60 pins over the slew limit, such as 16 clock-gate scan enables on
-# one BUFx2.
-estimate_parasitics -placement
-# The port budgets count from the registers' mean clock arrival, which the
-# constraints written at the tree stage took from that stage's tree. They
-# are read again here, ahead of the extraction: with the tree stage's
-# reference, run 18's ECO met hold at the scan outputs by its own count,
-# and sign-off found 7 of them short by up to 9.6 ps.
-# Scan enable and test mode stay free, so that repair also sees the shift
-# paths' hold.
-proc read_extraction { } {
-  foreach { corner file } { WC SS BC FF } {
-    set spef [file join $::env(RESULTS_DIR) signoff_$file.spef]
-    if { ![file exists $spef] } {
-      utl::error FLW 981 "ECO: $spef is missing; run a whole sign-off run first"
-    }
-    read_spef -corner $corner $spef
-  }
-}
-proc read_constraints { } {
-  set ::clock_tree_built 1
-  source $::env(FUNC_SDC_FILE)
-  set_propagated_clock [all_clocks]
-  read_extraction
-  set_propagated_clock [all_clocks]
-  unset_case_analysis [get_ports scan_en]
-  unset_case_analysis [get_ports test_mode]
-}
-read_constraints
-source [file join [file dirname [info script]] rules.tcl]
-source [file join [file dirname [info script]] trunk_hold.tcl]
-set block [ord::get_db_block]
+source [file join [file dirname [info script]] eco_load.tcl]
 
 # NET NAMES
 # A net that has an instance's name cannot be written as Verilog. Run 12's
@@ -59,43 +12,10 @@ foreach net [$block getNets] {
   }
 }
 
-# The clock trunks keep their cells and wires (trunk_hold.tcl). The cells
-# on a trunk net also keep their places, since the trunk's wire ends on
-# their pins.
-set trunk_cells {}
-set initial_trunks [lmap net [trunk_nets] { $net getName }]
-foreach net [trunk_nets] {
-  set_dont_touch [get_nets [$net getName]]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if { [$iterm isOutputSignal] } {
-      set_dont_touch [get_cells [$inst getName]]
-    }
-    if { [$inst getPlacementStatus] == "PLACED" } {
-      $inst setPlacementStatus FIRM
-      lappend trunk_cells $inst
-    }
-  }
-}
-
-# PINS BEFORE THE EDITS
-# A net whose pins change or move loses its wires, so that the incremental
-# routes redo it; every other net keeps its detailed routing.
-proc net_pins { net } {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[$inst getOrient]"
-  }
-  return [lsort $pins]
-}
-set before [dict create]
-foreach net [$block getNets] {
-  if { [$net getSigType] in { POWER GROUND } } {
-    continue
-  }
-  dict set before [$net getName] [net_pins $net]
-}
+# The clock trunks keep their cells, places and wires, and every other net
+# its detailed routing unless its pins change (eco_common.tcl)
+eco_freeze_trunks
+eco_record_pins
 
 # PORT REGISTERS AGAINST THE MEAN (clock_balance.tcl)
 # The late branches of the tree take their SLVT twins before the
@@ -164,108 +84,11 @@ repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 2000 -skip_buf
 unset_dont_use [get_lib_cells HB4xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 10 -max_passes 2000 -verbose
 
-# HOLD LEFT BY REPAIR
-# Hold repair can stall on single endpoints and stop with RSZ-0064: after
-# the tree of run 18 it stayed at -58 ps on one scan input for over 12,000
-# iterations while it mended the others. Each endpoint still under the
-# margin gets a delay cell right at its pin, once a round, where its setup
-# slack allows it, and the round is timed again.
-set delay_cell [lindex [get_lib_cells HB4xp67_ASAP7_75t_L] 0]
-set mended 0
-for { set round 1 } { $round <= 4 } { incr round } {
-  # The paths go stale at the first edit, so their endpoints are read first
-  set endpoints {}
-  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 10] {
-    lappend endpoints [get_full_name [get_property $path endpoint]]
-  }
-  set count 0
-  foreach name $endpoints {
-    # An output port's hold is the parent's to mend
-    if { [catch { lindex [get_pins $name] 0 } pin] || $pin == "" } {
-      continue
-    }
-    set iterm [sta::sta_to_db_pin $pin]
-    if { $iterm == "NULL" || [catch { expr { [get_property $pin slack_max] >= 60 } } room] || !$room } {
-      continue
-    }
-    lassign [$iterm getAvgXY] found x y
-    incr mended
-    insert_buffer -buffer_cell $delay_cell -net [get_nets -of_objects $pin] -load_pins $pin \
-      -location [list [expr { $x / 1000.0 }] [expr { $y / 1000.0 }]] \
-      -buffer_name hold_mend_$mended -net_name hold_mend_${mended}_net
-    incr count
-  }
-  utl::info FLW 979 "ECO: hold round $round, $count delay cells at endpoints under the margin"
-  if { $count == 0 } {
-    break
-  }
-}
-report_worst_slack -min -digits 1
-
-detailed_placement
-global_connect
-foreach inst $trunk_cells {
-  $inst setPlacementStatus PLACED
-}
+mend_hold 10 hold_mend
+eco_place
 
 orfs_write_db $::env(RESULTS_DIR)/6_eco_repaired.odb
 
-# The first ECO route stopped in its second iteration with DRT-1231 (no
-# access point) on an SRAM input whose net the edits had not touched, so the
-# nets of every SRAM pin are routed again as well.
-proc on_macro { net } {
-  foreach iterm [$net getITerms] {
-    if { [[[$iterm getInst] getMaster] isBlock] } {
-      return 1
-    }
-  }
-  return 0
-}
-set changed 0
-foreach net [$block getNets] {
-  if { [$net getSigType] in { POWER GROUND } } {
-    continue
-  }
-  set name [$net getName]
-  if { ![dict exists $before $name] || [dict get $before $name] != [net_pins $net] || [on_macro $net] } {
-    set wire [$net getWire]
-    if { $wire != "NULL" } {
-      odb::dbWire_destroy $wire
-    }
-    incr changed
-  }
-}
-utl::info FLW 980 "ECO: $changed nets to route again"
-
-global_route -end_incremental
-
-# DETAILED ROUTING OF THE CHANGED NETS
-# The router also works on the violations that the routed database still
-# has, and runs to its own end.
-# Pin access is found for every pin first: the router writes the access
-# points of all pins at its end, and stopped there (DRT-0300) on the held
-# trunks' pins, which it had not seen (run 13).
-# The nets between a leaf driver and its delay buffer (clock_balance.tcl)
-# drive no register and count as trunks; they are new and routed with the
-# other nets.
-set new_trunks {}
-foreach net [trunk_nets] {
-  if { [$net getName] ni $initial_trunks } {
-    lappend new_trunks [$net getName]
-  }
-}
-utl::info FLW 987 "ECO: [llength $new_trunks] new clock nets above the leaf level"
-pin_access
-hold_trunks $new_trunks
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -no_pin_access -verbose 1
-release_trunks
-
-# Run 12's route left one short between a trunk's via stack at a driver pin
-# and a signal wire on M4, which the router did not count while the trunk was
-# held. With the trunks released, a second pass finds and repairs such
-# violations.
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc_released.rpt -no_pin_access -verbose 1
-filler_placement $::env(FILL_CELLS)
-global_connect
+eco_route
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

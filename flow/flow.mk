@@ -176,15 +176,33 @@ FLOW_ECO_SPEF := $(FLOW_ECO_INPUT)/parasitics
 flow-eco: $(FLOW_STAMPS)/final.done
 	$(MAKE) --no-print-directory flow-eco-only
 
+# $(call eco_stage,VARIANT,INPUT_RESULTS,SPEF_DIR,SCRIPT): a run script on
+# the input variant's final layout, with sign-off's extraction of that
+# layout, into VARIANT, then its report and GDS
+FLOW_RESULTS_ROOT := $(FLOW_BUILD)/results/asap7/rosefinch_pfs
+define eco_stage
+	test -f $(2)/6_final.odb
+	mkdir -p $(FLOW_RESULTS_ROOT)/$(1)
+	cp $(addprefix $(2)/6_final.,odb sdc spef) $(FLOW_RESULTS_ROOT)/$(1)/
+	cp $(3)/SS.spef $(FLOW_RESULTS_ROOT)/$(1)/signoff_SS.spef
+	cp $(3)/FF.spef $(FLOW_RESULTS_ROOT)/$(1)/signoff_FF.spef
+	$(FLOW_LAYOUT_ORFS) FLOW_VARIANT=$(1) NUM_CORES=$(ROUTE_CORES) run \
+	  RUN_SCRIPT=$(FLOW_ROOT)/flow/$(4).tcl RUN_LOG_NAME_STEM=6_$(4)
+	$(FLOW_LAYOUT_ORFS) FLOW_VARIANT=$(1) do-6_report do-gds
+endef
+
 flow-eco-only:
-	test -f $(FLOW_RESULTS)/6_final.odb
-	mkdir -p $(FLOW_ECO_RESULTS)
-	cp $(addprefix $(FLOW_RESULTS)/6_final.,odb sdc spef) $(FLOW_ECO_RESULTS)/
-	cp $(FLOW_ECO_SPEF)/SS.spef $(FLOW_ECO_RESULTS)/signoff_SS.spef
-	cp $(FLOW_ECO_SPEF)/FF.spef $(FLOW_ECO_RESULTS)/signoff_FF.spef
-	$(FLOW_LAYOUT_ORFS) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_CORES) run \
-	  RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco
-	$(FLOW_LAYOUT_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	$(call eco_stage,eco,$(FLOW_RESULTS),$(FLOW_ECO_SPEF),eco)
+
+# ECO FIX ON THE ECO'S LAYOUT
+# A local repair (eco_fix.tcl) on sign-off's extraction of the ECO's own
+# layout, which `make signoff` writes to FLOW_FIX_INPUT first; the result is
+# the variant fix.
+FLOW_FIX_INPUT ?= $(FLOW_ROOT)/build/signoff/fix_input
+FLOW_FIX_SPEF := $(FLOW_FIX_INPUT)/parasitics
+.PHONY: flow-fix-only
+flow-fix-only:
+	$(call eco_stage,fix,$(FLOW_ECO_RESULTS),$(FLOW_FIX_SPEF),eco_fix)
 
 # HAND-OFF VIEWS
 # Each corner's Liberty is written in a session of its own, and the slow
