@@ -120,9 +120,11 @@ own-check-faults:
 # WHOLE SIGN-OFF
 # Builds the layout to GDS, extracts it as sign-off does, repairs it on that
 # extraction by the ECO stage, extracts the ECO's layout and repairs it
-# locally on that extraction by the ECO fix stage, then runs the sign-off
-# command on the fixed layout and records its figures, then the own checks. Every part runs, and
-# any failure fails. The extraction reads the routed layout of FLOW_VARIANT.
+# locally on that extraction by the ECO fix stage, extracts that layout and
+# runs the fix stage again on it, then runs the sign-off command on the
+# second round's layout and records its figures, then the own checks. Every
+# part runs, and any failure fails. The extraction reads the routed layout
+# of FLOW_VARIANT.
 signoff: flow-final
 	signoff run $(CONFIG) -j 12 --only parasitics -D variant=$(FLOW_VARIANT) --out $(FLOW_ECO_INPUT) \
 	  || test -f $(FLOW_ECO_SPEF)/SS.spef
@@ -130,9 +132,12 @@ signoff: flow-final
 	signoff run $(CONFIG) -j 12 --only parasitics -D variant=eco --out $(FLOW_FIX_INPUT) \
 	  || test -f $(FLOW_FIX_SPEF)/SS.spef
 	$(MAKE) --no-print-directory flow-fix-only
+	signoff run $(CONFIG) -j 12 --only parasitics -D variant=fix --out $(FLOW_FIX2_INPUT) \
+	  || test -f $(FLOW_FIX2_SPEF)/SS.spef
+	$(MAKE) --no-print-directory flow-fix2-only
 	status=0; \
-	signoff run $(CONFIG) -j 12 -D variant=fix --record || status=1; \
-	$(MAKE) --no-print-directory own-checks FLOW_VARIANT=fix || status=1; \
+	signoff run $(CONFIG) -j 12 -D variant=fix2 --record || status=1; \
+	$(MAKE) --no-print-directory own-checks FLOW_VARIANT=fix2 || status=1; \
 	$(MAKE) --no-print-directory own-check-faults || status=1; \
 	exit $$status
 
@@ -143,7 +148,7 @@ signoff: flow-final
 # functional mode at SS. The views come from the layout that the last
 # `make signoff` judged, the ECO fix's, with that run's extraction.
 VIEWS_PORT_TIMING := $(FLOW_ROOT)/build/signoff/rosefinch_pfs/timing/func/SS/sta.tsv
-VIEWS_VARIANT ?= fix
+VIEWS_VARIANT ?= fix2
 VIEWS_DB := $(FLOW_BUILD)/results/asap7/rosefinch_pfs/$(VIEWS_VARIANT)/6_final.odb
 
 views:

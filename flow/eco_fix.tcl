@@ -3,7 +3,8 @@
 # of that same layout, so that it times every net as sign-off does: run 25's
 # ECO timed the nets that it made on estimates, and its count and sign-off's
 # differed by 7 to 25 ps. It changes no clock net and routes again only the
-# nets whose pins change.
+# nets whose pins change. `make signoff` runs it twice, the second time on
+# sign-off's extraction of the first round's layout.
 # Every net is estimated from placement first and then takes sign-off's
 # extraction, so that the nets that this stage makes are estimated and every
 # other net keeps its extraction (eco_load.tcl).
@@ -167,12 +168,28 @@ read_extraction
 # HOLD
 # 15 ps of margin: run 25's ECO met hold +10.1 ps by its own count with
 # 10 ps of margin, and sign-off read -1.4 ps at FF on a sideband scan input.
+# Hold repair keeps 20 ps of setup slack where it adds delay: run 28's last
+# attempt put a 69 ps delay buffer (at SS) on a tracker sideband path with
+# setup room on the estimate, and the legaliser then moved its cells by up
+# to 24 um, so that sign-off read -17.7 ps there.
 unset_dont_use [get_lib_cells HB4xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin 15 -max_passes 2000 -verbose
+repair_timing -hold -hold_margin 15 -setup_margin 20 -max_passes 2000 -verbose
 mend_hold 15 fix_hold_mend
 report_worst_slack -max -digits 1
 report_tns -digits 1
 eco_place 1
+
+# AFTER LEGALISATION
+# The nets that this stage made are estimated again at their cells' legal
+# places (every other net keeps its extraction), and the paths that the
+# moves took under the setup margin take SLVT twins, which move nothing.
+estimate_parasitics -placement
+read_extraction
+speed_setup_paths $setup_margin
+estimate_parasitics -placement
+read_extraction
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 
 orfs_write_db $::env(RESULTS_DIR)/6_fix_repaired.odb
 

@@ -204,6 +204,15 @@ FLOW_FIX_SPEF := $(FLOW_FIX_INPUT)/parasitics
 flow-fix-only:
 	$(call eco_stage,fix,$(FLOW_ECO_RESULTS),$(FLOW_FIX_SPEF),eco_fix)
 
+# A second round of the same repair on sign-off's extraction of the first
+# round's layout, so that the cells and nets that the first round made are
+# timed on their routed wires too; the result is the variant fix2.
+FLOW_FIX2_INPUT ?= $(FLOW_ROOT)/build/signoff/fix2_input
+FLOW_FIX2_SPEF := $(FLOW_FIX2_INPUT)/parasitics
+.PHONY: flow-fix2-only
+flow-fix2-only:
+	$(call eco_stage,fix2,$(FLOW_RESULTS_ROOT)/fix,$(FLOW_FIX2_SPEF),eco_fix)
+
 # HAND-OFF VIEWS
 # Each corner's Liberty is written in a session of its own, and the slow
 # corner's session also writes the netlist, the LEF and the scan DEF. The
