@@ -135,7 +135,7 @@ proc eco_place { { lock_unchanged 0 } } {
         lappend locked $inst
       }
     }
-    utl::info FLW 971 "ECO: [llength $locked] unchanged cells locked while the new and resized cells are legalised"
+    utl::info FLW 952 "ECO: [llength $locked] unchanged cells locked while the new and resized cells are legalised"
   }
   detailed_placement
   foreach inst $locked {
@@ -203,7 +203,7 @@ proc eco_route { } {
   }
   utl::info FLW 987 "ECO: [llength $new_trunks] new clock nets above the leaf level"
   if { $lost != {} } {
-    utl::warn FLW 973 "ECO: [llength $lost] clock trunks lost their wire in the incremental global route and are routed with the other nets: $lost"
+    utl::warn FLW 954 "ECO: [llength $lost] clock trunks lost their wire in the incremental global route and are routed with the other nets: $lost"
   }
   lappend new_trunks {*}$lost
   pin_access
@@ -257,7 +257,7 @@ proc eco_detailed_route { report } {
     if { $count == 0 } {
       error $err
     }
-    utl::warn FLW 970 "ECO: route stopped with DRT-1231; $count nets of pins without access route again (attempt [expr { $attempt + 1 }])"
+    utl::warn FLW 951 "ECO: route stopped with DRT-1231; $count nets of pins without access route again (attempt [expr { $attempt + 1 }])"
     pin_access
   }
 }

@@ -74,7 +74,7 @@ foreach name $candidates {
   }
   set room [expr { [get_property [get_pins $name/Y] slack_min] - [min_delay $name] }]
   if { $room < 0 } {
-    utl::info FLW 974 "ECO fix: $name kept, [format %.1f $room] ps of hold without it"
+    utl::info FLW 955 "ECO fix: $name kept, [format %.1f $room] ps of hold without it"
     continue
   }
   set input [[$buffer findITerm A] getNet]
@@ -87,9 +87,9 @@ foreach name $candidates {
   odb::dbInst_destroy $buffer
   odb::dbNet_destroy $output
   incr bypassed
-  utl::info FLW 975 "ECO fix: $name bypassed, [format %.1f $room] ps of hold left"
+  utl::info FLW 956 "ECO fix: $name bypassed, [format %.1f $room] ps of hold left"
 }
-utl::info FLW 976 "ECO fix: $bypassed of [llength $candidates] hold buffers on paths under the setup margin bypassed"
+utl::info FLW 957 "ECO fix: $bypassed of [llength $candidates] hold buffers on paths under the setup margin bypassed"
 estimate_parasitics -placement
 read_extraction
 report_worst_slack -max -digits 1
@@ -151,7 +151,7 @@ proc speed_setup_paths { margin } {
       incr count
     }
     incr swapped $count
-    utl::info FLW 972 "ECO fix: setup round $round, $count cells on paths under $margin ps took their SLVT twins"
+    utl::info FLW 953 "ECO fix: setup round $round, $count cells on paths under $margin ps took their SLVT twins"
     report_worst_slack -max -digits 1
     if { $count == 0 } {
       break

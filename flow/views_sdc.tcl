@@ -18,6 +18,6 @@ set file [open $sdc]
 set text [read $file]
 close $file
 if { [string first "source " $text] >= 0 || [string first "signoff" $text] >= 0 } {
-  utl::error FLW 947 "$sdc still names the sign-off tool"
+  utl::error FLW 963 "$sdc still names the sign-off tool"
 }
-utl::info FLW 946 "Constraints of mode $::env(VIEWS_MODE) written to $sdc"
+utl::info FLW 962 "Constraints of mode $::env(VIEWS_MODE) written to $sdc"
