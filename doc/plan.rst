@@ -327,6 +327,21 @@ held buses. The held buses (``hold_*_q`` into ``clk``, ``rdata_q`` into
 because they are stable for at least two synchronizer cycles before the other
 side reads them.
 
+Margins kept for sign-off's parasitics, stage by stage:
+
+- The flow's repairs after the tree and after global routing time the wires
+  on the flow's estimates and keep 20 ps of hold margin and none for setup.
+- The ECO on the routed layout times every net on sign-off's own extraction
+  of that layout and keeps 10 ps of setup and 10 ps of hold margin. The nets
+  that it makes are timed on placement estimates, and sign-off read them up
+  to 25 ps apart from the ECO's count (run 25).
+- The ECO fix stage, run twice, times every net on sign-off's extraction of
+  its input layout, the nets that it makes aside. It gives the cells of the
+  paths under 10 ps of setup slack their SLVT twins, which change no wire,
+  and repairs hold to 15 ps while keeping 20 ps of setup slack where it adds
+  delay. Its second round times the first round's new nets on their routed
+  wires (runs 28 and 29).
+
 
 Sizing
 ======

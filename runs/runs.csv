@@ -40,3 +40,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 25_span_tree_balance,detail_route,,,,,0,
 25_span_tree_balance,signoff,-0.0173,-0.1015,-0.0014,,0,16358
 27_trunks_held_early,signoff,-0.0587,-0.2897,,,0,
+29_eco_fix,detail_route,,,,,0,
+29_eco_fix,signoff,0.0104,,-0.0012,,0,16369

@@ -10,18 +10,19 @@ OpenROAD-flow-scripts.
 
 ![routed layout](runs/routed.png)
 
-The design is **not signed off**. Its latest layout (run 25) is the head commit's flow routed to
-a GDS and repaired by the scripted ECO, whose clock balance brings the port registers within the
-port skew limit. The recorded whole `signoff run` of it ends SIGNOFF FAIL: 26 checks pass, among
-them `clocks` (port skew and clock slew at every corner), DRC, LVS and IR drop, and two fail.
-Slack: setup misses by 17.3 ps at SS on 14 of 40,133 endpoints and hold by 1.4 ps at FF on one.
-Data slew (`electrical`): two register inputs reach 323.1 ps against 320 ps. The manufacturability
+The design is **not signed off**. Its latest layout (run 29, `make signoff` started at commit
+50af07d with the ECO stages of commit 92f3977) is the flow routed to a GDS, repaired by the
+scripted ECO and by two rounds of the ECO fix stage on sign-off's own extraction. Its recorded
+whole `signoff run` ends SIGNOFF FAIL: 26 checks pass, among them `clocks`, DRC, LVS and IR
+drop; setup at SS is met (+10.4 ps) and no pin is over the slew limit, so `slack` and
+`electrical` fail on two pending rows that nothing fails under any more (removed since) and on
+one hold miss: 1.2 ps at FF on one sideband scan input, in both modes. The manufacturability
 rule report fails rule (c): 818 clock trunk pieces lie off M6 and M7. Each open item is in
-`signoff/pending` with its figure; release 1.0 is not marked.
+`signoff/pending` with its figure; release 1.0 is not marked. The tool `signoff` is required.
 
 ## Targets and results
 
-The figures come from run 25 unless marked, and the run record "Runs 23 to 27" holds them with
+Rows marked run 29 come from the run record "Runs 28 and 29" and `runs/signoff.csv` (recorded, run 29). The other figures come from run 25 unless marked, and the run record "Runs 23 to 27" holds them with
 `runs/signoff.csv` (recorded). Run 25 is the head commit's flow: the tree stage of commit c2a53c4
 (span-limited groups, run 21), routed, with the ECO stage of commit 65ce920, which is the head
 commit's ECO script. A clean clone of commit 5206114 (`make signoff`, empty HOME) repeated its
@@ -30,8 +31,8 @@ sign-off of its own. Run 24 is the same ECO on run 18's routed database.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 850 MHz (1.176 ns) | **missed**: setup -17.3 ps at SS on 14 endpoints (paths from the west columns into the tree's SLVT branches); met at TT (+143.9 ps) and FF (+211.6 ps); run 24: -6.5 ps on 3 | run 25, `signoff run` |
-| hold | met at every corner | **missed** by 1.4 ps at FF on one sideband scan input; output hold +22.7 ps | run 25, `signoff run` |
+| core clock at SS, 0.63 V, 100 C | 850 MHz (1.176 ns) | met: setup +10.4 ps at SS (run 25: -17.3 ps on 14 endpoints) | run 29, `signoff run` |
+| hold | met at every corner | **missed** by 1.2 ps at FF on one sideband scan input (run 25: 1.4 ps) | run 29, `signoff run` |
 | local-memory rate, all channels active | at least 990 beats per 1000 cycles | 996, with descriptor reads inside the window | bench `workload` |
 | semaphore increment to dependent read | at most 10 cycles | 9 | bench `sem_latency` |
 | issue arbiter | different channels back to back | 21 reads, 15 back-to-back pairs of different channels before the first response; no cycle lost to the arbiter | bench `arbiter` |
@@ -39,7 +40,7 @@ sign-off of its own. Run 24 is the same ECO on run 18's routed database.
 | size | about 50,000 cells | 96,635 at synthesis, 88,055 logic cells without buffers and ties; 113,733 placed | run 25, layout report |
 | SLVT share | at most 28% | 7.7% (8,702 of 113,733 cells) | run 25, layout report |
 | clock tree | trunk on M6 and M7, skew and insertion recorded | `clk` insertion 587 ps (WC) and 393 ps (BC) on average, spread 121 and 109 ps over 17,932 registers (run 19: 334 and 215); clock slew at TT 42.9 ps, none over 60 ps; port skew 39.8 ps (SS), 43.5 ps (TT), 46.8 ps (FF) against 58.8 ps (run 19: 95.7 ps) | run 25, layout report and `signoff run` |
-| clock trunk layers | only M6 and M7 above the leaf level | **not met**: 818 pieces of 11,448 off M6 and M7, on 170 trunk nets (excerpt `runs/25_rules.txt`) | run 25, rule report |
+| clock trunk layers | only M6 and M7 above the leaf level | **not met**: 818 pieces of 11,448 off M6 and M7, on 170 trunk nets; 817 already at the route stage, the trunk route's own M5 track changes (run 25 excerpt `runs/25_rules.txt`) | run 29, rule report |
 | scan | 16 chains, one on `pclk`, shift checked | 15 chains of `clk` flops and one of `pclk` flops (18,020 scan flops); the shift simulation passes on the final netlist (1,260 cycles) | run 25, own checks |
 | layers | signals M1 to M7, power M8 and M9 | held | floorplan check, rule report |
 | pins | NoC south, local memory and semaphores north, APB, clocks and scan west | held | floorplan check |
@@ -48,7 +49,7 @@ sign-off of its own. Run 24 is the same ECO on run 18's routed database.
 | LVS | clean | passes | run 25, `signoff run` |
 | DRC | no class of error beyond a stock block's | passes | run 25, `signoff run` |
 | static IR drop | at most 2% per rail | VDD 0.89% (6.2 mV), VSS 1.47% (10.3 mV) | run 25, `signoff run` |
-| data slew and capacitance | Liberty's limits | **missed** on 2 pins: 323.1 and 322.6 ps at SS against 320 ps, none over capacitance; run 24: none over | run 25, `signoff run` |
+| data slew and capacitance | Liberty's limits | met: none over (run 25: 2 pins at 323.1 ps) | run 29, `signoff run` |
 | power on the workload | recorded | 85.9 mW (TT) | run 25, `signoff run` |
 | equivalence with the RTL | proved | `rtl` and `equiv` pass | run 25, `signoff run` |
 
@@ -90,14 +91,11 @@ Closed:
 
 Open (each with its figure in `signoff/pending`):
 
-- Setup at SS: -17.3 ps on 14 endpoints (run 25). The balance clocks the east branches up to
-  45 ps earlier, and paths from the west columns into them, some through hold buffers of
-  earlier stages, lost that setup; repair in the ECO does not win it all back. Attempts: run
-  24 (run 18's tree, no setup margin) -6.5 ps on 3 endpoints; a smaller swap with hold
-  buffers bypassed (run 26) met -11.8 ps by the ECO's count but its route stopped; the same
-  with the trunks held earlier (run 27) read -58.7 ps. The next step is the balance in the
-  tree stage, so that the flow's own repairs see it.
-- Hold at FF: -1.4 ps on one sideband scan input (run 25).
+- Hold at FF: -1.2 ps on one sideband scan input, both modes (run 29; run 25: -1.4 ps). Hold
+  repair in both rounds of the ECO fix stage counted it met while putting its buffers on other
+  nets; a delay cell at the endpoint's pin after legalisation is the next step (run record
+  "Runs 28 and 29"). Setup at SS (run 25: -17.3 ps) and data slew (run 25: 2 pins) are met in
+  run 29 by the ECO fix stage.
 - Data slew on two register inputs of a net that the ECO did not change, 323.1 ps (run 25).
 - Clock trunk layers (rule (c) of the rule report): 818 pieces off M6 and M7 on the 170 trunk
   nets (run 25; run 19: 657 on 153). Neither pin-sized openings (run 18) nor routing the
