@@ -118,6 +118,7 @@ proc mend_hold { margin prefix } {
     }
   }
   report_worst_slack -min -digits 1
+  return $mended
 }
 
 # Legalises the new and resized cells; the trunk cells are free again after.

@@ -139,7 +139,7 @@ proc speed_setup_paths { margin } {
     foreach name [lsort -unique $names] {
       set inst [$block findInst $name]
       set master [$inst getMaster]
-      if { [string match ICG* [$master getName]] || [regexp {^(hold|fix_hold|clk)} $name]
+      if { [string match ICG* [$master getName]] || [regexp {^(hold|fix[0-9]*_hold|clk)} $name]
            || [$inst isDoNotTouch] } {
         continue
       }
@@ -174,7 +174,8 @@ read_extraction
 # to 24 um, so that sign-off read -17.7 ps there.
 unset_dont_use [get_lib_cells HB4xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 15 -setup_margin 20 -max_passes 2000 -verbose
-mend_hold 15 fix_hold_mend
+set variant [file tail $::env(RESULTS_DIR)]
+mend_hold 15 ${variant}_hold_mend
 report_worst_slack -max -digits 1
 report_tns -digits 1
 eco_place 1
@@ -190,6 +191,31 @@ estimate_parasitics -placement
 read_extraction
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# HOLD AFTER LEGALISATION
+# Hold repair times every net on its own placement estimate: in run 29's
+# second round it counted the FF corner met at +15.0 ps after putting its
+# two buffers on other nets, while this re-time on the extraction read
+# -1.2 ps at a sideband scan input whose net it had not touched, and
+# sign-off read -1.249 ps there. Each endpoint still under the margin on the
+# extraction gets a delay cell at its pin (mend_hold), and those cells alone
+# are legalised: every cell placed so far keeps its place, the trunk cells
+# included.
+set late [mend_hold 15 ${variant}_hold_late]
+utl::info FLW 958 "ECO fix: $late delay cells at endpoints under the hold margin after legalisation"
+if { $late > 0 } {
+  foreach inst [$block getInsts] {
+    dict set ::eco_widths [$inst getName] [[$inst getMaster] getWidth]
+  }
+  foreach inst $::eco_trunk_cells {
+    $inst setPlacementStatus FIRM
+  }
+  eco_place 1
+  estimate_parasitics -placement
+  read_extraction
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+}
 
 orfs_write_db $::env(RESULTS_DIR)/6_fix_repaired.odb
 
