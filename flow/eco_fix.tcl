@@ -197,11 +197,14 @@ report_worst_slack -min -digits 1
 # second round it counted the FF corner met at +15.0 ps after putting its
 # two buffers on other nets, while this re-time on the extraction read
 # -1.2 ps at a sideband scan input whose net it had not touched, and
-# sign-off read -1.249 ps there. Each endpoint still under the margin on the
+# sign-off read -1.249 ps there. Each endpoint still under 5 ps on the
 # extraction gets a delay cell at its pin (mend_hold), and those cells alone
 # are legalised: every cell placed so far keeps its place, the trunk cells
-# included.
-set late [mend_hold 15 ${variant}_hold_late]
+# included. On the nets that it had not changed this re-time read what
+# sign-off read to 0.05 ps (run 29), so 5 ps is left for the estimates of
+# the nets that this stage made; a wider margin would put delay cells on
+# endpoints that sign-off finds met.
+set late [mend_hold 5 ${variant}_hold_late]
 utl::info FLW 958 "ECO fix: $late delay cells at endpoints under the hold margin after legalisation"
 if { $late > 0 } {
   foreach inst [$block getInsts] {
