@@ -204,12 +204,15 @@ report_worst_slack -min -digits 1
 # sign-off read to 0.05 ps (run 29), so 5 ps is left for the estimates of
 # the nets that this stage made; a wider margin would put delay cells on
 # endpoints that sign-off finds met.
+# The cells placed so far are recorded before the delay cells are made, so
+# that eco_place locks them and legalises the new cells alone (run 30's
+# first attempt recorded the new cell too, which then stayed off the rows).
+foreach inst [$block getInsts] {
+  dict set ::eco_widths [$inst getName] [[$inst getMaster] getWidth]
+}
 set late [mend_hold 5 ${variant}_hold_late]
 utl::info FLW 958 "ECO fix: $late delay cells at endpoints under the hold margin after legalisation"
 if { $late > 0 } {
-  foreach inst [$block getInsts] {
-    dict set ::eco_widths [$inst getName] [[$inst getMaster] getWidth]
-  }
   foreach inst $::eco_trunk_cells {
     $inst setPlacementStatus FIRM
   }
