@@ -96,10 +96,10 @@ the delay outside the block within the cycle:
      - 4.0 ns
      - Cluster control, west edge
 
-The budgets count from the registers' mean clock arrival. On the run 25
-layout (not signed off) every port register of ``clk`` lies within 58.8 ps
-(5% of the period) of that mean at SS, TT and FF: at most 39.8, 43.5 and
-46.8 ps, each at ``u_rob.lmem_wr_data[161]``, a late register. The chip
+The budgets count from the registers' mean clock arrival. On the run 30
+layout (signed off) every port register of ``clk`` lies within 58.8 ps
+(5% of the period) of that mean at SS, TT and FF: at most 39.4, 43.2 and
+46.6 ps, each at ``u_rob.lmem_wr_data[161]``, a late register. The chip
 should still time the ports on the Liberty models, whose arcs carry each
 port's own registers' clock arrival.
 
@@ -115,7 +115,7 @@ Clocks
   between them is needed, and the block synchronizes every crossing itself.
 - The clock trees are inside the block. The Liberty model gives the insertion
   delay from each clock pin, which the chip's clock tree balances against.
-  On the run 25 layout (not signed off) the registers' late clock arrivals
+  On the run 30 layout (signed off) the registers' late clock arrivals
   are (layout report). The ECO clocks the late branches of the ``clk`` tree
   with SLVT cells (plan, section Clock tree), which brought the spread from
   334 ps (run 19) to 121 ps at WC:
@@ -133,7 +133,7 @@ Clocks
      * - ``clk``
        - WC
        - 546 ps
-       - 668 ps
+       - 667 ps
        - 587 ps
        - 121 ps
      * - ``clk``
@@ -301,9 +301,9 @@ Power
   down to the straps adds to it, so the chip must keep its own share within
   what remains of its total budget.
 - The power at the workload's activity is given by the sign-off power check
-  and kept in the run records: 85.9 mW on the run 25 layout, for which the
+  and kept in the run records: 85.9 mW on the run 30 layout, for which the
   sign-off IR check read 0.89% on VDD and 1.47% on VSS (6.2 and 10.3 mV),
-  within the 2% held to here (the layout is not signed off).
+  within the 2% held to here (signed off).
 
 
 Hand-off views

@@ -42,3 +42,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 27_trunks_held_early,signoff,-0.0587,-0.2897,,,0,
 29_eco_fix,detail_route,,,,,0,
 29_eco_fix,signoff,0.0104,,-0.0012,,0,16369
+30_late_hold_mend,detail_route,,,,,0,
+30_late_hold_mend,signoff,0.0107,,0.0024,,0,16369

@@ -10,48 +10,45 @@ OpenROAD-flow-scripts.
 
 ![routed layout](runs/routed.png)
 
-The design is **not signed off**. Its latest layout (run 29, `make signoff` started at commit
-50af07d with the ECO stages of commit 92f3977) is the flow routed to a GDS, repaired by the
-scripted ECO and by two rounds of the ECO fix stage on sign-off's own extraction. Its recorded
-whole `signoff run` ends SIGNOFF FAIL: 26 checks pass, among them `clocks`, DRC, LVS and IR
-drop; setup at SS is met (+10.4 ps) and no pin is over the slew limit, so `slack` and
-`electrical` fail on two pending rows that nothing fails under any more (removed since) and on
-one hold miss: 1.2 ps at FF on one sideband scan input, in both modes. The manufacturability
-rule report fails rule (c): 818 clock trunk pieces lie off M6 and M7. Each open item is in
-`signoff/pending` with its figure; release 1.0 is not marked. The tool `signoff` is required.
+The design is **signed off by the `signoff` command** and **not released**. Its latest layout
+(run 30, `make signoff` from an empty build folder started at commit 0477fbd, with the ECO fix
+stage of commit 7b49819, resumed from the fix stage at commit 8b4dad8) is the flow routed to a
+GDS, repaired by the scripted ECO and by two rounds of the ECO fix stage on sign-off's own
+extraction. Its recorded whole `signoff run` ends **SIGNOFF PASS** (28 checks passed): setup
+at SS +10.7 ps, hold +2.4 ps (SS) and +9.0 ps (FF), no slew or capacitance over its limit,
+DRC, LVS and IR drop clean. The project's own manufacturability rule report still fails rule
+(c): 818 clock trunk pieces lie off M6 and M7, so release 1.0 is not marked (section Release).
+The figures come from commit 8b4dad8's flow; later commits change the trunk route, which has
+not yet run through a whole `make signoff`. The tool `signoff` is required.
 
 ## Targets and results
 
-Rows marked run 29 come from the run record "Runs 28 and 29" and `runs/signoff.csv` (recorded, run 29). The other figures come from run 25 unless marked, and the run record "Runs 23 to 27" holds them with
-`runs/signoff.csv` (recorded). Run 25 is the head commit's flow: the tree stage of commit c2a53c4
-(span-limited groups, run 21), routed, with the ECO stage of commit 65ce920, which is the head
-commit's ECO script. A clean clone of commit 5206114 (`make signoff`, empty HOME) repeated its
-placement and detailed route byte for byte; that run was stopped at the ECO stage and has no
-sign-off of its own. Run 24 is the same ECO on run 18's routed database.
+Rows marked run 30 come from the run record "Run 30" and `runs/signoff.csv` (recorded, run 30;
+layout report and rule report on the same layout).
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 850 MHz (1.176 ns) | met: setup +10.4 ps at SS (run 25: -17.3 ps on 14 endpoints) | run 29, `signoff run` |
-| hold | met at every corner | **missed** by 1.2 ps at FF on one sideband scan input (run 25: 1.4 ps) | run 29, `signoff run` |
+| core clock at SS, 0.63 V, 100 C | 850 MHz (1.176 ns) | met: setup +10.7 ps at SS (run 25: -17.3 ps on 14 endpoints) | run 30, `signoff run` |
+| hold | met at every corner | met: +2.4 ps (SS), +6.4 ps (TT), +9.0 ps (FF) (run 29: -1.2 ps at FF) | run 30, `signoff run` |
 | local-memory rate, all channels active | at least 990 beats per 1000 cycles | 996, with descriptor reads inside the window | bench `workload` |
 | semaphore increment to dependent read | at most 10 cycles | 9 | bench `sem_latency` |
 | issue arbiter | different channels back to back | 21 reads, 15 back-to-back pairs of different channels before the first response; no cycle lost to the arbiter | bench `arbiter` |
 | outline | fixed at RTL freeze, 56,190 to 56,215 um2 | die 502.79 x 111.78 um, 56,202.3 um2 | `signoff run` (goals) |
-| size | about 50,000 cells | 96,635 at synthesis, 88,055 logic cells without buffers and ties; 113,733 placed | run 25, layout report |
-| SLVT share | at most 28% | 7.7% (8,702 of 113,733 cells) | run 25, layout report |
-| clock tree | trunk on M6 and M7, skew and insertion recorded | `clk` insertion 587 ps (WC) and 393 ps (BC) on average, spread 121 and 109 ps over 17,932 registers (run 19: 334 and 215); clock slew at TT 42.9 ps, none over 60 ps; port skew 39.8 ps (SS), 43.5 ps (TT), 46.8 ps (FF) against 58.8 ps (run 19: 95.7 ps) | run 25, layout report and `signoff run` |
-| clock trunk layers | only M6 and M7 above the leaf level | **not met**: 818 pieces of 11,448 off M6 and M7, on 170 trunk nets; 817 already at the route stage, the trunk route's own M5 track changes (run 25 excerpt `runs/25_rules.txt`) | run 29, rule report |
-| scan | 16 chains, one on `pclk`, shift checked | 15 chains of `clk` flops and one of `pclk` flops (18,020 scan flops); the shift simulation passes on the final netlist (1,260 cycles) | run 25, own checks |
+| size | about 50,000 cells | 96,635 at synthesis, 88,055 logic cells without buffers and ties; 113,830 placed | run 30, `signoff run` and layout report |
+| SLVT share | at most 28% | 7.7% (8,740 of 113,830 cells) | run 30, layout report |
+| clock tree | trunk on M6 and M7, skew and insertion recorded | `clk` insertion 586.6 ps (WC) and 392.5 ps (BC) on average, spread 120.8 and 108.8 ps over 17,932 registers (run 19: 334 and 215); clock slew at TT 42.9 ps, none over 60 ps; port skew 39.4 ps (SS), 43.2 ps (TT), 46.6 ps (FF) against 58.8 ps (run 19: 95.7 ps) | run 30, layout report and `signoff run` |
+| clock trunk layers | only M6 and M7 above the leaf level | **not met**: 818 pieces of 11,448 off M6 and M7, on 170 trunk nets (excerpt `runs/30_rules.txt`); 817 already at the route stage, because the trunk route's obstructions were made after pin access and never reached the router; routed in a session of their own, the trunks of run 30's global route leave 322 (probe) | run 30, rule report |
+| scan | 16 chains, one on `pclk`, shift checked | 15 chains of `clk` flops and one of `pclk` flops (18,020 scan flops); the shift simulation passes on the final netlist (1,260 cycles) | run 30, own checks |
 | layers | signals M1 to M7, power M8 and M9 | held | floorplan check, rule report |
 | pins | NoC south, local memory and semaphores north, APB, clocks and scan west | held | floorplan check |
-| placement padding, reserved M6 and M7 tracks | rules applied | 0 violations of 35,023 padded cells and 534,987 M6 and M7 shapes | run 25, rule report |
-| detailed routing | clean | 0 router violations with no iteration cap (run 25's route and its ECO route); `routing` passes | run 25 |
-| LVS | clean | passes | run 25, `signoff run` |
-| DRC | no class of error beyond a stock block's | passes | run 25, `signoff run` |
-| static IR drop | at most 2% per rail | VDD 0.89% (6.2 mV), VSS 1.47% (10.3 mV) | run 25, `signoff run` |
-| data slew and capacitance | Liberty's limits | met: none over (run 25: 2 pins at 323.1 ps) | run 29, `signoff run` |
-| power on the workload | recorded | 85.9 mW (TT) | run 25, `signoff run` |
-| equivalence with the RTL | proved | `rtl` and `equiv` pass | run 25, `signoff run` |
+| placement padding, reserved M6 and M7 tracks | rules applied | 0 violations of 35,023 padded cells and 535,059 M6 and M7 shapes | run 30, rule report |
+| detailed routing | clean | 0 router violations with no iteration cap (the route, the ECO's and both fix rounds' routes); `routing` passes | run 30 |
+| LVS | clean | passes | run 30, `signoff run` |
+| DRC | no class of error beyond a stock block's | passes | run 30, `signoff run` |
+| static IR drop | at most 2% per rail | VDD 0.89% (6.2 mV), VSS 1.47% (10.3 mV) | run 30, `signoff run` |
+| data slew and capacitance | Liberty's limits | met: none over (run 25: 2 pins at 323.1 ps) | run 30, `signoff run` |
+| power on the workload | recorded | 85.9 mW (TT) | run 30, `signoff run` |
+| equivalence with the RTL | proved | `rtl` and `equiv` pass | run 30, `signoff run` |
 
 ## Status
 
@@ -65,46 +62,64 @@ Closed:
   table. Both Murphi models pass (`make model`).
 - Every unit at full size. `NUM_CHANNELS` is 24, nearest the planned size (run 01).
 - All eleven bench runs pass, coverage and mutants reach the command's bars, and gatesim
-  passes on the synthesized and the final netlist (run 25). CI runs them.
+  passes on the synthesized and the final netlist (run 30). CI runs them.
+- The whole `signoff run` on run 30's layout: SIGNOFF PASS, 28 checks passed (setup +10.7 ps
+  at SS, hold +2.4 ps, DRC, LVS, IR drop 0.89% and 1.47%, equivalence with the RTL, structure,
+  crossings, placement, grid, macros, routing, parasitics, corners, power, clocks, electrical,
+  SDC, constraints and exceptions). The hold miss of runs 25 to 29 (-1.2 ps at FF on a
+  sideband scan input) closed with a delay cell at the endpoint's pin after the fix stage's
+  legalisation, where hold repair had counted the endpoint met on its estimates (run record
+  "Run 30").
 - The four-state reset simulation passes and fails on its bad input. The scan shift
-  simulation passes on run 25's netlist (16 chains, 1,260 cycles), and the layout report
-  passes (cells and macros 56.3% of the core, SLVT 7.7%). The bad-input tests of the own
-  checks pass.
-- Port skew at SS, TT and FF (run 25; run 19: 95.7 ps on 214 of 966 port registers at SS).
-  The trunk reached the strip's west columns up to 88 ps before the east ones, because east of
-  the centre its nodes sit off the mid-height line around the SRAMs. The ECO now takes the
-  SLVT twin of every clock cell whose registers are all within 40 ps of the mean or later,
-  and delays the taps still more than 45 ps early by a stage (flow/clock_balance.tcl).
-- Clock slew at TT: 42.9 ps, none over 60 ps (run 25; run 19: 53.9 ps).
-- DRC, LVS, IR drop (0.89% and 1.47%), equivalence with the RTL (`rtl`), structure,
-  crossings, equivalence of the final netlist, placement, grid, macros, routing, parasitics,
-  corners, power, SDC, constraints and exceptions pass in the whole sign-off run (run 25).
-- Hand-off views from run 25 (`make views`): the views check passes (LEF outline, pins and
-  reserved tracks; Liberty pins at SS and FF; both SDCs; 1,113 port arcs within 60 ps of
-  sign-off at SS, largest difference 37.5 ps), excerpt in `runs/25_views_check.txt`, and all 9
-  bad-input cases are rejected (`make views-faults`). The views come from a layout that is not
-  signed off.
-- Detailed routing converges to zero violations with no cap on its iterations (run 25's
-  route: 28 minutes on 14 threads, with other runs beside it), and antenna repair runs (the kit has no antenna rules).
-- The flow repeats itself: a clean clone's placement and detailed route have the same
-  checksums as run 25's.
+  simulation passes on run 30's netlist (16 chains, 1,260 cycles), and the layout report
+  passes (cells and macros 56.4% of the core, SLVT 7.7%). All 17 bad-input cases of the own
+  checks are rejected (run 30).
+- Port skew at SS, TT and FF (run 30: 39.4, 43.2 and 46.6 ps against 58.8; run 19: 95.7 ps on
+  214 of 966 port registers at SS). The trunk reached the strip's west columns up to 88 ps
+  before the east ones, because east of the centre its nodes sit off the mid-height line
+  around the SRAMs. The ECO takes the SLVT twin of every clock cell whose registers are all
+  within 40 ps of the mean or later, and delays the taps still more than 45 ps early by a
+  stage (flow/clock_balance.tcl).
+- Clock slew at TT: 42.9 ps, none over 60 ps (run 30; run 19: 53.9 ps).
+- Detailed routing converges to zero violations with no cap on its iterations (run 30's
+  route: 25 minutes on 14 threads, with a probe beside it), and antenna repair runs (the kit
+  has no antenna rules).
+- The flow repeats itself: run 30, on a new machine, repeated run 29's route (32,493
+  violations after its first iteration, 0 at its end), its ECO (4,322 nets routed again, 6,615
+  violations to 0) and its first fix round's figures, and a clean clone's placement and
+  detailed route had the same checksums as run 25's.
 
-Open (each with its figure in `signoff/pending`):
+- Hand-off views from run 30's signed-off layout (`make views`, variant `fix2`): the views
+  check passes (LEF outline, pins and reserved tracks; Liberty pins at SS and FF; both SDCs;
+  1,111 port arcs within 60 ps of sign-off at SS, largest difference 38.7 ps), excerpt in
+  `runs/30_views_check.txt`. The 9 bad-input cases of the check (`make views-faults`) were
+  last run on run 25's views, where all were rejected; they were not run again on run 30's.
 
-- Hold at FF: -1.2 ps on one sideband scan input, both modes (run 29; run 25: -1.4 ps). Hold
-  repair in both rounds of the ECO fix stage counted it met while putting its buffers on other
-  nets; a delay cell at the endpoint's pin after legalisation is the next step (run record
-  "Runs 28 and 29"). Setup at SS (run 25: -17.3 ps) and data slew (run 25: 2 pins) are met in
-  run 29 by the ECO fix stage.
-- Data slew on two register inputs of a net that the ECO did not change, 323.1 ps (run 25).
-- Clock trunk layers (rule (c) of the rule report): 818 pieces off M6 and M7 on the 170 trunk
-  nets (run 25; run 19: 657 on 153). Neither pin-sized openings (run 18) nor routing the
-  offending trunks again in groups with only their own openings free (run 21: 138 nets
-  before, 137 after) stopped it. The next step is trunks drawn on M6 and M7 tracks by the
-  project's own script.
-- No `make signoff` ran end to end from a clean checkout: the clean clone was stopped at
-  the ECO stage.
+Open:
+
+- Clock trunk layers (rule (c) of the rule report, row `rule-report` in `signoff/pending`):
+  818 pieces off M6 and M7 on the 170 trunk nets of the signed-off layout (run 30). Cause: the
+  trunk route made its obstructions on M2 to M5 after pin access in the route stage's session,
+  and the detailed router reads obstructions only when it first loads the design, so it never
+  saw them; this held for the attempts of runs 18 and 21 too. Routed in a session of their
+  own with M3 to M5 blocked before pin access (`flow/trunk_route.tcl`, committed after the
+  figures' commit), the trunks of run 30's global route leave 322 pieces (probe). That change
+  has reached zero violations in the route stage once but not yet run through it to the end
+  (run record "Run 30"); the remaining 91 M5 jogs and 209 pieces on M2 to M4 need a further
+  step.
+- Release 1.0 is not marked: the rule report does not pass on the signed-off layout. The
+  `--release` run on it is recorded in section Release.
 - The design is about twice the planned 50,000 cells.
+
+## Release
+
+Release 1.0 is not marked. The candidate is commit 8b4dad8's flow, whose `make signoff` (run 30)
+gave the figures above and SIGNOFF PASS, but the project's manufacturability rule report fails
+rule (c) on that layout (818 pieces), and the customer's rules are part of the release.
+`signoff run signoff/rosefinch_pfs.toml -D variant=fix2 --release` on run 30's layout (21:10 to
+21:32, 12 threads, with `make views` beside it): **SIGNOFF PASS**, 29 checks passed with the
+release bars, among them `record` (every figure equal to `runs/signoff.csv`). The tag `v1.0`
+is not set.
 
 ## Layout of the repository
 
@@ -174,21 +189,20 @@ commit 5482016 with nothing else running, against an aim of 20:
 | 3 | `ci-early` | 2.0 |
 | all | | 10.5 |
 
-`make signoff` has not been timed as one run. Its stages took, in runs 18, 19 and 25: the
-floorplan 2 minutes and placement 16 on 8 threads, the tree stage 25 to 35 and global routing
-37 to 48 on 8 threads, detailed routing with the trunk route 24.5 to 28 and the final stage 4
-to 8 on 14 threads, the extraction for the ECO 6 on 12 threads, the ECO 22 to 30 on 14
-threads, and the whole `signoff run` 22 to 33 on 10 to 12 threads: about three hours from the
-floorplan, with synthesis (about 4 minutes) before it on a clean checkout. The clean clone of
-run 25's commit reached the ECO stage about two hours after it started, beside other runs.
+`make signoff` took about 4 hours 20 minutes in run 30 on this machine, counted without its
+stop (run record "Run 30"): synthesis 3 minutes, floorplan 1 and placement 14 on 8 threads,
+the tree stage 19 and global routing 47 on 8 threads, the trunk route and detailed routing 25
+and the final stage 5 on 14 threads, the extraction, ECO and report 40, and each round of the
+ECO fix stage about 30 with its extraction 6 to 7 on 14 threads, the whole `signoff run` 25 on
+12 threads and the own checks 11. Probes of 4 to 6 threads ran beside it.
 
 Other targets:
 
 | target | what it does |
 |---|---|
-| `make signoff` | builds the layout to GDS, extracts it with `signoff run --only parasitics`, repairs it by the ECO stage on that extraction, runs the whole `signoff run` on the ECO's layout with `--record` (writes `runs/signoff.csv`), then the own checks and their bad inputs |
+| `make signoff` | builds the layout to GDS, extracts it with `signoff run --only parasitics`, repairs it by the ECO stage on that extraction, then by two rounds of the ECO fix stage, each on sign-off's extraction of the layout before it, runs the whole `signoff run` on the second round's layout (variant `fix2`) with `--record` (writes `runs/signoff.csv`), then the own checks and their bad inputs |
 | `make own-checks` | four-state reset simulation, scan shift through every chain of the final netlist, layout report (utilization, skew, insertion delay, SLVT share) and manufacturability rule report |
-| `make views` | hand-off views in `build/views/` from the ECO's layout (after `make signoff`): GDS, LEF, Liberty at the slow and fast corners, netlist, scan DEF, the sign-off run's SPEF at SS and FF, and each mode's SDC written back as plain SDC, then their check (`scripts/check_views.py`); `make views-faults` runs the check's bad inputs |
+| `make views` | hand-off views in `build/views/` from the layout that the last `make signoff` judged (variant `fix2`): GDS, LEF, Liberty at the slow and fast corners, netlist, scan DEF, the sign-off run's SPEF at SS and FF, and each mode's SDC written back as plain SDC, then their check (`scripts/check_views.py`); `make views-faults` runs the check's bad inputs |
 | `make flow-place`, `flow-cts`, `flow-grt`, `flow-route`, `flow-final` | the flow up to each stage; a stage reruns only when the content of its inputs changes |
 | `make flow-eco` | the scripted ECO on the routed database, on sign-off's extraction in `build/signoff/eco_input`; its result is the variant `eco` (`signoff run signoff/rosefinch_pfs.toml -D variant=eco`). `make signoff` calls `flow-eco-only`, which does not re-evaluate the flow's stages |
 | `make flow-route-image` | the routed picture `runs/routed.png` and a picture of the clock nets |
