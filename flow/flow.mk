@@ -49,7 +49,7 @@ FLOW_CTS_INPUTS := $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(FLO
 FLOW_GRT_INPUTS := $(FLOW_RESULTS)/4_cts.odb $(FLOW_LAYOUT_CONFIG) $(FLOW_ROOT)/flow/grt_pre.tcl \
   $(FLOW_ROOT)/flow/repair_bounds.tcl
 FLOW_ROUTE_INPUTS := $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_LAYOUT_CONFIG) \
-  $(addprefix $(FLOW_ROOT)/flow/,route.mk route_pre.tcl route_post.tcl trunk_hold.tcl)
+  $(addprefix $(FLOW_ROOT)/flow/,route.mk route_pre.tcl route_post.tcl trunk_hold.tcl trunk_route.tcl)
 FLOW_FINAL_INPUTS := $(FLOW_RESULTS)/5_route.odb $(FLOW_LAYOUT_CONFIG)
 
 # Hash of the listed files and of the settings that reach the tools. Comment
@@ -148,6 +148,8 @@ $(FLOW_STAMPS)/route.hash: $(FLOW_STAMPS)/grt.done FORCE
 	$(call update_hash,$(FLOW_ROUTE_INPUTS))
 
 $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.hash
+	$(FLOW_ROUTE_ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(FLOW_ROOT)/flow/trunk_route.tcl \
+	  RUN_LOG_NAME_STEM=5_1_trunks
 	$(FLOW_ROUTE_ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell \
 	  do-5_route do-5_route.sdc
 	touch $@

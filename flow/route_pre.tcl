@@ -2,7 +2,8 @@ source [file join [file dirname [info script]] supply_connect.tcl]
 source [file join [file dirname [info script]] trunk_hold.tcl]
 
 # CLOCK TRUNKS FIRST
-route_trunks_alone [list -output_drc $::env(REPORTS_DIR)/5_route_trunks_drc.rpt -verbose 1]
+# routed alone in their own session (trunk_route.tcl)
+import_trunks $::env(RESULTS_DIR)/5_1_trunks.tcl
 
 # The flow's routing step reads the global routes from the guides before it
 # routes. Read with the trunks held, that crashed the global router (signal

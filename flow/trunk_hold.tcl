@@ -1,10 +1,19 @@
 # CLOCK TRUNKS HELD ON M6 AND M7
 # The detailed router takes the global router's layers as a guide only: in a
 # full route it moved 280 short pieces of the trunk nets onto M3 to M5, and
-# later routes move them again. So the trunks are routed first and alone,
-# with M2 to M5 blocked everywhere but around their own pins, and then held
-# as special wires, which the router neither moves nor rips up, while the
-# other nets are routed. release_trunks gives them back their routed wires.
+# later routes move them again. So the trunks are routed first and alone, in
+# a session of their own (trunk_route.tcl), with M3 to M5 blocked everywhere
+# but around their own pins, and written out; the route stage reads their
+# wires back in and holds them as special wires, which the router neither
+# moves nor rips up, while the other nets are routed. release_trunks gives
+# them back their routed wires.
+# The router reads the obstructions only when it first loads the design,
+# which pin access does. Until run 29 they were made after pin access, in
+# the route stage's own session, and the router never saw them: the trunks
+# stepped between M6 tracks on M5 and reached their pins along M2 to M4,
+# 817 pieces off M6 and M7 at the route stage's end (run 29). Made before
+# pin access they stay in the router's design for the rest of its session,
+# so the trunks are routed in a session that routes nothing else.
 
 # Nets of the clock network that drive no register or SRAM clock pin. The
 # network is followed from the clock ports through buffers and the clock
@@ -43,15 +52,15 @@ proc trunk_nets { } {
   return $trunks
 }
 
-# Obstructions on M2 to M5 over the die, with a window of reach around each
-# pin of the given nets, built strip by strip
-proc block_lower_layers { nets reach strip } {
+# Obstructions on the given layers over the die, with a window of reach
+# around each pin of the given nets and of the SRAMs, built strip by strip
+proc block_lower_layers { nets reach strip layers } {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
   set die [$block getDieArea]
   set windows {}
+  set boxes {}
   foreach net $nets {
-    set boxes {}
     foreach iterm [$net getITerms] {
       lappend boxes [$iterm getBBox]
     }
@@ -60,10 +69,20 @@ proc block_lower_layers { nets reach strip } {
         lappend boxes {*}[$bpin getBoxes]
       }
     }
-    foreach box $boxes {
-      lappend windows [list [expr { [$box xMin] - $reach }] [expr { [$box yMin] - $reach }] \
-        [expr { [$box xMax] + $reach }] [expr { [$box yMax] + $reach }]]
+  }
+  # The SRAMs' pins lie on M4 and keep their access
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      foreach iterm [$inst getITerms] {
+        if { [$iterm getNet] != "NULL" } {
+          lappend boxes [$iterm getBBox]
+        }
+      }
     }
+  }
+  foreach box $boxes {
+    lappend windows [list [expr { [$box xMin] - $reach }] [expr { [$box yMin] - $reach }] \
+      [expr { [$box xMax] + $reach }] [expr { [$box yMax] + $reach }]]
   }
   set obstructions {}
   for { set y [$die yMin] } { $y < [$die yMax] } { incr y $strip } {
@@ -79,14 +98,14 @@ proc block_lower_layers { nets reach strip } {
     foreach cut [lsort -integer -index 0 $cuts] {
       lassign $cut x1 x2
       if { $x1 > $x } {
-        foreach layer { M2 M3 M4 M5 } {
+        foreach layer $layers {
           lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] $x $y $x1 $top]
         }
       }
       set x [expr { max($x, $x2) }]
     }
     if { $x < [$die xMax] } {
-      foreach layer { M2 M3 M4 M5 } {
+      foreach layer $layers {
         lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] $x $y [$die xMax] $top]
       }
     }
@@ -120,60 +139,164 @@ proc wire_to_special { net } {
   }
 }
 
-# Routes the trunks alone. route_args are the detailed router's arguments.
+# Routes the trunks alone, in a session that writes no database: the other
+# nets give up their guides, since the router reads every net's guides, and
+# become special. route_args are the detailed router's arguments.
 proc route_trunks_alone { route_args } {
   set block [ord::get_db_block]
   set trunks [trunk_nets]
-
-  # Pin access is found for every net first: the router writes the access
-  # points of all pins at its end, and stops (DRT-0300) on pins whose access
-  # it did not find itself.
-  pin_access
-  lappend route_args -no_pin_access
-
-  # The router reads every net's guides, so the other nets give theirs up
-  # during this route and get them back after it.
-  set others [dict create]
-  foreach net [$block getNets] {
-    if { [$net getSigType] in { POWER GROUND } || [$net isSpecial] || $net in $trunks } {
-      continue
-    }
-    set guides {}
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] \
-        [$box xMax] [$box yMax] [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
-    }
-    dict set others $net $guides
-    $net clearGuides
-    $net setSpecial
-  }
   # Each pin's opening reaches 0.6 um beyond it and is cut from strips one
   # row high, so an opening ends within 0.87 um of its pin, inside the 1 um
   # that the rule report allows a trunk below M6 around its own pins. With
   # 0.8 um and strips of 2 um, openings merged into bands that the trunks
   # used for jogs, also around other trunks' pins (645 pieces, run 12).
+  # M2 stays open, since the cells' pins reach it for their access; a trunk
+  # reaches M2 only through an opening in M3.
   set dbu [$block getDbUnitsPerMicron]
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-  set obstructions [block_lower_layers $trunks [expr { round(0.6 * $dbu) }] $row_height]
+  set obstructions [block_lower_layers $trunks [expr { round(0.6 * $dbu) }] $row_height { M3 M4 M5 }]
   utl::info FLW 990 "Clock trunks: [llength $trunks] nets routed alone,\
-    [llength $obstructions] obstructions on M2 to M5"
-  detailed_route {*}$route_args
-
-  foreach obstruction $obstructions {
-    odb::dbObstruction_destroy $obstruction
+    [llength $obstructions] obstructions on M3 to M5"
+  pin_access
+  # The other nets become special after pin access: with them special
+  # before it, pin access stopped with a crash (signal 11 in
+  # updateDbAccessPoints).
+  foreach net [$block getNets] {
+    if { [$net getSigType] in { POWER GROUND } || [$net isSpecial] || $net in $trunks } {
+      continue
+    }
+    $net clearGuides
+    $net setSpecial
   }
-  set rect [odb::Rect]
-  dict for {net guides} $others {
-    $net clearSpecial
-    foreach entry $guides {
-      lassign $entry layer via_layer x1 y1 x2 y2 congested jumper on_term
-      $rect init $x1 $y1 $x2 $y2
-      set guide [odb::dbGuide_create $net $layer $via_layer $rect $congested]
-      $guide setIsJumper $jumper
-      $guide setIsConnectedToTerm $on_term
+  detailed_route {*}$route_args -no_pin_access
+}
+
+# THE TRUNKS' WIRES BETWEEN SESSIONS
+# The router writes every wire and via of a net as a path of its own. Each
+# path is written as its layer, wire type, width rule and steps, with every
+# object by name, and encoded again in the route stage's session.
+proc trunk_rule_name { rule } {
+  if { $rule == "NULL" } {
+    return {}
+  }
+  return [list [[$rule getNonDefaultRule] getName] [[$rule getLayer] getName]]
+}
+
+proc trunk_decode { wire } {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set paths {}
+  set path {}
+  while { 1 } {
+    set op [$decoder next]
+    switch $op {
+      0 {
+        if { $path != {} } {
+          lappend paths $path
+        }
+        set path [list [[$decoder getLayer] getName] [$decoder getWireType] {} {}]
+      }
+      4 {
+        lset path 3 end+1 [list POINT {*}[$decoder getPoint]]
+      }
+      5 {
+        lset path 3 end+1 [list EXT {*}[$decoder getPoint_ext]]
+      }
+      7 {
+        lset path 3 end+1 [list TECH_VIA [[$decoder getTechVia] getName]]
+      }
+      8 {
+        # getRect takes output arguments, which Tcl cannot pass: a patch's
+        # four offsets are the wire's data from its id on
+        set id [$decoder getJunctionId]
+        lset path 3 end+1 [list RECT {*}[lmap k { 0 1 2 3 } { $wire getData [expr { $id + $k }] }]]
+      }
+      9 {
+        set iterm [$decoder getITerm]
+        lset path 3 end+1 [list ITERM [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+      }
+      10 {
+        lset path 3 end+1 [list BTERM [[$decoder getBTerm] getName]]
+      }
+      11 {
+        lset path 2 [trunk_rule_name [$decoder getRule]]
+      }
+      12 {
+        break
+      }
+      default {
+        utl::error FLW 995 "Clock trunks: [[$wire getNet] getName] has a wire step ($op) that is not written out"
+      }
     }
   }
+  if { $path != {} } {
+    lappend paths $path
+  }
+  return $paths
+}
+
+proc trunk_encode { wire paths } {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  foreach path $paths {
+    lassign $path layer_name type rule steps
+    set layer [$tech findLayer $layer_name]
+    if { $rule != {} } {
+      lassign $rule rule_name rule_layer
+      set ndr [$block findNonDefaultRule $rule_name]
+      if { $ndr == "NULL" } {
+        set ndr [$tech findNonDefaultRule $rule_name]
+      }
+      $encoder newPath $layer $type [$ndr getLayerRule [$tech findLayer $rule_layer]]
+    } else {
+      $encoder newPath $layer $type
+    }
+    foreach step $steps {
+      set args [lrange $step 1 end]
+      switch [lindex $step 0] {
+        POINT - EXT { $encoder addPoint {*}$args }
+        TECH_VIA { $encoder addTechVia [$tech findVia {*}$args] }
+        RECT { $encoder addRect {*}$args }
+        ITERM { $encoder addITerm [[$block findInst [lindex $args 0]] findITerm [lindex $args 1]] }
+        BTERM { $encoder addBTerm [$block findBTerm {*}$args] }
+      }
+    }
+  }
+  $encoder end
+}
+
+proc export_trunks { file_name } {
+  set file [open $file_name w]
+  foreach net [trunk_nets] {
+    set wire [$net getWire]
+    if { $wire == "NULL" } {
+      utl::error FLW 991 "Clock trunk [$net getName] is not routed"
+    }
+    puts $file [list [$net getName] [trunk_decode $wire]]
+  }
+  close $file
+}
+
+proc import_trunks { file_name } {
+  set block [ord::get_db_block]
+  set file [open $file_name]
+  set count 0
+  while { [gets $file line] >= 0 } {
+    lassign $line name paths
+    set net [$block findNet $name]
+    if { $net == "NULL" || [$net getWire] != "NULL" } {
+      utl::error FLW 996 "Clock trunks: net $name is missing or already routed"
+    }
+    trunk_encode [odb::dbWire_create $net] $paths
+    incr count
+  }
+  close $file
+  if { $count != [llength [trunk_nets]] } {
+    utl::error FLW 997 "Clock trunks: $count routed trunk nets read for [llength [trunk_nets]] trunk nets"
+  }
+  utl::info FLW 989 "Clock trunks: $count routed trunk nets read"
 }
 
 # Holds the routed trunks as special wires. Trunk nets named in unrouted
