@@ -783,18 +783,25 @@ it, so the stock DRC and LVS decks apply.
    * - Rule
      - How we meet it
    * - Clock trunks above the leaf level only on M6 and M7
-     - The project's own tree has 163 nets above the leaf level (run 25), and
+     - The project's own tree has 163 nets above the leaf level (run 30), and
        the global router gives them M6 and M7 alone (see Clock tree). The
        detailed router takes those layers as a guide only, so these nets are
-       routed first and alone, with M2 to M5 blocked everywhere but within
-       0.6 um of their pins (openings one row high), and are held as special
-       wires while the other nets are routed; then they get their routed
-       wires back (flow/trunk_hold.tcl). The ECO holds them the same way;
-       the short nets that its tap delays add between a leaf driver and its
-       delay buffer are routed with the signals. The rule report judges the
-       routed wires on the final database. Not met: 818 pieces off M6 and
-       M7 on 170 trunk nets (run 25; run 19: 657 on 153), also when routed
-       again with only their own openings free (run 21).
+       routed first and alone, in a session of their own ahead of the route
+       stage, with M3 to M5 blocked everywhere but within 0.6 um of their
+       pins and of the SRAM pins (openings one row high), the obstructions
+       made before pin access so that the router reads them
+       (flow/trunk_route.tcl). Their wires are written out, read back in by
+       the route stage and held as special wires while the other nets are
+       routed; then they get their routed wires back (flow/trunk_hold.tcl).
+       The ECO holds them the same way; the short nets that its tap delays
+       add between a leaf driver and its delay buffer are routed with the
+       signals. The rule report judges the routed wires on the final
+       database. Not met: 818 pieces off M6 and M7 on 170 trunk nets on the
+       signed-off layout (run 30), whose trunk route still made its
+       obstructions after pin access, so the router never saw them (the
+       attempts of runs 18 and 21 as well). The trunks' own session leaves
+       322 pieces on run 30's global route (probe, run record "Run 30"); it
+       has not yet run through a whole ``make signoff``.
    * - One site of padding on each side of scan flops, clock gates and cells
        with five or more signal pins
      - Padding is set on those masters before global placement and kept at

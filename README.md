@@ -92,8 +92,8 @@ Closed:
 - Hand-off views from run 30's signed-off layout (`make views`, variant `fix2`): the views
   check passes (LEF outline, pins and reserved tracks; Liberty pins at SS and FF; both SDCs;
   1,111 port arcs within 60 ps of sign-off at SS, largest difference 38.7 ps), excerpt in
-  `runs/30_views_check.txt`. The 9 bad-input cases of the check (`make views-faults`) were
-  last run on run 25's views, where all were rejected; they were not run again on run 30's.
+  `runs/30_views_check.txt`, and all 9 bad-input cases of the check are rejected on run 30's
+  views (`make views-faults`).
 
 Open:
 
@@ -103,10 +103,11 @@ Open:
   and the detailed router reads obstructions only when it first loads the design, so it never
   saw them; this held for the attempts of runs 18 and 21 too. Routed in a session of their
   own with M3 to M5 blocked before pin access (`flow/trunk_route.tcl`, committed after the
-  figures' commit), the trunks of run 30's global route leave 322 pieces (probe). That change
-  has reached zero violations in the route stage once but not yet run through it to the end
-  (run record "Run 30"); the remaining 91 M5 jogs and 209 pieces on M2 to M4 need a further
-  step.
+  figures' commit, merged in cb0c19a), the trunks of run 30's global route leave 322 pieces
+  (probe). That change has reached zero violations in the route stage once and then stopped
+  while the router wrote its access points; the fix (pin access before the trunks are held)
+  has not run yet (run record "Run 30"). The remaining 91 M5 jogs and 209 pieces on M2 to M4
+  need a further step.
 - Release 1.0 is not marked: the rule report does not pass on the signed-off layout. The
   `--release` run on it is recorded in section Release.
 - The design is about twice the planned 50,000 cells.
