@@ -197,13 +197,17 @@ the trunks held as special nets and no pin access run before, that write
 fails, as it did in the probes with special nets. Commit 5e18d3e runs pin
 access for every net after the trunks are read and before they are held,
 as the flow did before; a second run of the route stage was stopped for the
-release run, so the change has not yet run through the route stage, and no
-rule (c) figure of a whole layout with it exists.
+release run. A third, at commit 5e18d3e on 14 threads (21:35 to 22:06),
+ran through: the trunk session ended with its 7 violations against the
+obstructions, the route stage read and held the 163 trunk nets and its
+detailed route went from 32,599 violations after its first iteration to 0.
+The rule report on its ``5_route.odb``: rule (c) 322 pieces of 11,887 on
+163 trunk nets (run 30's route stage: 817), rules (a) and (b) 0. It has not
+yet run through a whole ``make signoff``.
 
 What stays open
 ---------------
 
 - Rule (c): 818 pieces on 170 trunk nets on the signed-off layout (run
-  30). The trunks' own session leaves 322 pieces on run 30's global route
-  (probe); the route stage with it and a whole ``make signoff`` are the
-  next runs, then the 91 M5 jogs and the M2 to M4 pieces that remain.
+  30). The trunks' own session leaves 322 pieces at the route stage's end;
+  a whole ``make signoff`` with it is the next run, then the 91 M5 jogs and the M2 to M4 pieces that remain.

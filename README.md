@@ -104,9 +104,10 @@ Open:
   saw them; this held for the attempts of runs 18 and 21 too. Routed in a session of their
   own with M3 to M5 blocked before pin access (`flow/trunk_route.tcl`, committed after the
   figures' commit, merged in cb0c19a), the trunks of run 30's global route leave 322 pieces
-  (probe). That change has reached zero violations in the route stage once and then stopped
-  while the router wrote its access points; the fix (pin access before the trunks are held)
-  has not run yet (run record "Run 30"). The remaining 91 M5 jogs and 209 pieces on M2 to M4
+  (probe). With it the route stage (commit 5e18d3e, on a copy of run 30's flow up to global
+  routing, 14 threads) ends at zero violations with 322 pieces off M6 and M7 at its end (run
+  30's: 817), rules (a) and (b) at 0; it has not yet run through a whole `make signoff`
+  (run record "Run 30"). The remaining 91 M5 jogs and 209 pieces on M2 to M4
   need a further step.
 - Release 1.0 is not marked: the rule report does not pass on the signed-off layout. The
   `--release` run on it is recorded in section Release.
