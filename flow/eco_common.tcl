@@ -209,7 +209,7 @@ proc eco_route { } {
   lappend new_trunks {*}$lost
   pin_access
   hold_trunks $new_trunks
-  eco_detailed_route $::env(REPORTS_DIR)/6_eco_drc.rpt
+  eco_detailed_route $::env(REPORTS_DIR)/6_eco_drc.rpt $new_trunks
   release_trunks
 
   # Run 12's route left one short between a trunk's via stack at a driver pin
@@ -227,7 +227,11 @@ proc eco_route { } {
 # input. The router leaves the database as it was, so the named pins' nets
 # lose their wires, pin access is found again, and the route runs again,
 # up to three times. The pins are read from this stage's log.
-proc eco_detailed_route { report } {
+# Pin access stops with a crash (signal 11 in updateDbAccessPoints) while
+# the trunks are held as special nets, as run 31's first ECO did on its
+# second attempt, so held trunks (held is then the list of trunks routed
+# with the other nets) are released for pin access and held again.
+proc eco_detailed_route { report { held none } } {
   set log [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
   set block [ord::get_db_block]
   for { set attempt 1 } { 1 } { incr attempt } {
@@ -259,6 +263,12 @@ proc eco_detailed_route { report } {
       error $err
     }
     utl::warn FLW 951 "ECO: route stopped with DRT-1231; $count nets of pins without access route again (attempt [expr { $attempt + 1 }])"
+    if { $held != "none" } {
+      release_trunks
+    }
     pin_access
+    if { $held != "none" } {
+      hold_trunks $held
+    }
   }
 }

@@ -52,13 +52,8 @@ proc trunk_nets { } {
   return $trunks
 }
 
-# Obstructions on the given layers over the die, with a window of reach
-# around each pin of the given nets and of the SRAMs, built strip by strip
-proc block_lower_layers { nets reach strip layers } {
-  set block [ord::get_db_block]
-  set tech [ord::get_db_tech]
-  set die [$block getDieArea]
-  set windows {}
+# Pin boxes of the given nets, and of the SRAMs' connected pins
+proc trunk_pin_boxes { nets } {
   set boxes {}
   foreach net $nets {
     foreach iterm [$net getITerms] {
@@ -70,8 +65,12 @@ proc block_lower_layers { nets reach strip layers } {
       }
     }
   }
-  # The SRAMs' pins lie on M4 and keep their access
-  foreach inst [$block getInsts] {
+  return $boxes
+}
+
+proc sram_pin_boxes { } {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
     if { [[$inst getMaster] isBlock] } {
       foreach iterm [$inst getITerms] {
         if { [$iterm getNet] != "NULL" } {
@@ -80,34 +79,80 @@ proc block_lower_layers { nets reach strip layers } {
       }
     }
   }
-  foreach box $boxes {
-    lappend windows [list [expr { [$box xMin] - $reach }] [expr { [$box yMin] - $reach }] \
-      [expr { [$box xMax] + $reach }] [expr { [$box yMax] + $reach }]]
+  return $boxes
+}
+
+# The boxes grown by reach on each side, as {x1 y1 x2 y2}
+proc grow_boxes { boxes reach } {
+  lmap box $boxes {
+    list [expr { [$box xMin] - $reach }] [expr { [$box yMin] - $reach }] \
+      [expr { [$box xMax] + $reach }] [expr { [$box yMax] + $reach }]
   }
-  set obstructions {}
-  for { set y [$die yMin] } { $y < [$die yMax] } { incr y $strip } {
-    set top [expr { min($y + $strip, [$die yMax]) }]
-    set cuts {}
-    foreach window $windows {
-      lassign $window x1 y1 x2 y2
-      if { $y2 > $y && $y1 < $top } {
-        lappend cuts [list $x1 $x2]
+}
+
+# Obstructions on the given layers over the die but the windows. The die is
+# swept from bottom to top between the windows' edges; each band between two
+# edges is cut where windows cross it, and bands cut alike are merged, so the
+# windows are exact.
+proc block_lower_layers { windows layers } {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set die [$block getDieArea]
+  set x_min [$die xMin]
+  set x_max [$die xMax]
+  set edges [list [$die yMin] [$die yMax]]
+  foreach window $windows {
+    lassign $window x1 y1 x2 y2
+    lappend edges [expr { max([$die yMin], min([$die yMax], $y1)) }] \
+      [expr { max([$die yMin], min([$die yMax], $y2)) }]
+  }
+  set edges [lsort -integer -unique $edges]
+  set pending [lsort -integer -index 1 $windows]
+  set next 0
+  set active {}
+  set band_gaps {}
+  set band_bottom [$die yMin]
+  set rects {}
+  foreach bottom [lrange $edges 0 end-1] top [lrange $edges 1 end] {
+    while { $next < [llength $pending] && [lindex $pending $next 1] < $top } {
+      lappend active [lindex $pending $next]
+      incr next
+    }
+    set still {}
+    foreach window $active {
+      if { [lindex $window 3] > $bottom } {
+        lappend still $window
       }
     }
-    set x [$die xMin]
-    foreach cut [lsort -integer -index 0 $cuts] {
-      lassign $cut x1 x2
+    set active $still
+    set gaps {}
+    set x $x_min
+    foreach window [lsort -integer -index 0 $active] {
+      lassign $window x1 y1 x2 y2
       if { $x1 > $x } {
-        foreach layer $layers {
-          lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] $x $y $x1 $top]
-        }
+        lappend gaps [list $x $x1]
       }
       set x [expr { max($x, $x2) }]
     }
-    if { $x < [$die xMax] } {
-      foreach layer $layers {
-        lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] $x $y [$die xMax] $top]
+    if { $x < $x_max } {
+      lappend gaps [list $x $x_max]
+    }
+    if { $gaps ne $band_gaps } {
+      foreach gap $band_gaps {
+        lappend rects [list [lindex $gap 0] $band_bottom [lindex $gap 1] $bottom]
       }
+      set band_gaps $gaps
+      set band_bottom $bottom
+    }
+  }
+  foreach gap $band_gaps {
+    lappend rects [list [lindex $gap 0] $band_bottom [lindex $gap 1] [$die yMax]]
+  }
+  set obstructions {}
+  foreach rect $rects {
+    lassign $rect x1 y1 x2 y2
+    foreach layer $layers {
+      lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] $x1 $y1 $x2 $y2]
     }
   }
   return $obstructions
@@ -145,16 +190,24 @@ proc wire_to_special { net } {
 proc route_trunks_alone { route_args } {
   set block [ord::get_db_block]
   set trunks [trunk_nets]
-  # Each pin's opening reaches 0.6 um beyond it and is cut from strips one
-  # row high, so an opening ends within 0.87 um of its pin, inside the 1 um
-  # that the rule report allows a trunk below M6 around its own pins. With
-  # 0.8 um and strips of 2 um, openings merged into bands that the trunks
-  # used for jogs, also around other trunks' pins (645 pieces, run 12).
-  # M2 stays open, since the cells' pins reach it for their access; a trunk
-  # reaches M2 only through an opening in M3.
+  # Openings in M3 to M5 around each trunk pin leave room for the climb to
+  # M6: 0.3 um on M3 and M4, 0.15 um on M5, where the trunks had stepped
+  # between M6 tracks inside other trunks' openings. The SRAMs' pins keep an
+  # opening on M4, their own layer, for pin access. The rule report allows
+  # a trunk 1 um around its own pins. Openings of 0.6 um cut from strips one
+  # row high (up to 0.87 um) let the trunks run between neighbouring pins of
+  # the same net on M3 and step between M6 tracks on M5 in other trunks' and
+  # the SRAMs' openings: 322 pieces at the route stage's end, against 57
+  # with these openings and the global route below (trunk session on run
+  # 30's global route).
+  # M2 stays open, since the cells' pins reach it for their access: an
+  # obstruction there stopped pin access with a crash.
   set dbu [$block getDbUnitsPerMicron]
-  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-  set obstructions [block_lower_layers $trunks [expr { round(0.6 * $dbu) }] $row_height { M3 M4 M5 }]
+  set pins [trunk_pin_boxes $trunks]
+  set obstructions [block_lower_layers [grow_boxes $pins [expr { round(0.3 * $dbu) }]] { M3 }]
+  lappend obstructions {*}[block_lower_layers [grow_boxes $pins [expr { round(0.15 * $dbu) }]] { M5 }]
+  lappend obstructions {*}[block_lower_layers \
+    [concat [grow_boxes $pins [expr { round(0.3 * $dbu) }]] [grow_boxes [sram_pin_boxes] [expr { round(0.3 * $dbu) }]]] { M4 }]
   utl::info FLW 990 "Clock trunks: [llength $trunks] nets routed alone,\
     [llength $obstructions] obstructions on M3 to M5"
   pin_access
@@ -168,6 +221,15 @@ proc route_trunks_alone { route_args } {
     $net clearGuides
     $net setSpecial
   }
+  # The flow's global route gave the trunks guides on M2 to M5 between their
+  # pins, which the detailed router followed. Routed again alone on M6 and
+  # M7, they get guides below M6 only at their pins. The router's own layers
+  # were set when pin access loaded the design and stay M2 to M7.
+  foreach net $trunks {
+    $net clearGuides
+  }
+  set_routing_layers -signal M6-M7 -clock M6-M7
+  global_route -verbose
   detailed_route {*}$route_args -no_pin_access
 }
 
