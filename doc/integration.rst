@@ -96,10 +96,11 @@ the delay outside the block within the cycle:
      - 4.0 ns
      - Cluster control, west edge
 
-The budgets count from the registers' mean clock arrival. On the run 30
+The budgets count from the registers' mean clock arrival. On the run 31
 layout (signed off) every port register of ``clk`` lies within 58.8 ps
-(5% of the period) of that mean at SS, TT and FF: at most 39.4, 43.2 and
-46.6 ps, each at ``u_rob.lmem_wr_data[161]``, a late register. The chip
+(5% of the period) of that mean at SS, TT and FF: at most 38.9, 29.6 and
+31.2 ps, at ``u_rob.lmem_wr_data[220]`` (SS), ``u_tracker.rsp_valid_q``
+(TT) and ``u_core_reset.g_stretch.stretch_q[1]`` (FF). The chip
 should still time the ports on the Liberty models, whose arcs carry each
 port's own registers' clock arrival.
 
@@ -115,10 +116,10 @@ Clocks
   between them is needed, and the block synchronizes every crossing itself.
 - The clock trees are inside the block. The Liberty model gives the insertion
   delay from each clock pin, which the chip's clock tree balances against.
-  On the run 30 layout (signed off) the registers' late clock arrivals
+  On the run 31 layout (signed off) the registers' late clock arrivals
   are (layout report). The ECO clocks the late branches of the ``clk`` tree
   with SLVT cells (plan, section Clock tree), which brought the spread from
-  334 ps (run 19) to 121 ps at WC:
+  334 ps (run 19) to 104 ps at WC:
 
   .. list-table::
      :header-rows: 1
@@ -132,26 +133,26 @@ Clocks
        - Spread
      * - ``clk``
        - WC
-       - 546 ps
-       - 667 ps
-       - 587 ps
-       - 121 ps
+       - 469 ps
+       - 573 ps
+       - 511 ps
+       - 104 ps
      * - ``clk``
        - BC
-       - 356 ps
-       - 465 ps
-       - 393 ps
-       - 109 ps
+       - 297 ps
+       - 369 ps
+       - 332 ps
+       - 73 ps
      * - ``pclk``
        - WC
        - 117 ps
-       - 154 ps
-       - 123 ps
-       - 37 ps
+       - 153 ps
+       - 124 ps
+       - 36 ps
      * - ``pclk``
        - BC
        - 64 ps
-       - 84 ps
+       - 83 ps
        - 67 ps
        - 20 ps
 - In scan shift both clocks run at 100 MHz. They can come from one tester
@@ -301,8 +302,8 @@ Power
   down to the straps adds to it, so the chip must keep its own share within
   what remains of its total budget.
 - The power at the workload's activity is given by the sign-off power check
-  and kept in the run records: 85.9 mW on the run 30 layout, for which the
-  sign-off IR check read 0.89% on VDD and 1.47% on VSS (6.2 and 10.3 mV),
+  and kept in the run records: 85.9 mW on the run 31 layout, for which the
+  sign-off IR check read 0.88% on VDD and 1.16% on VSS (6.2 and 8.1 mV),
   within the 2% held to here (signed off).
 
 

@@ -638,7 +638,10 @@ Clock tree
   many stages from the pin as an ungated one.
 - Routing: the 163 nets above the leaf level (root, repeaters, trunk,
   taps) are the only clock nets that the global router sees as such, and
-  take M6 and M7 alone. Leaf nets count as signals.
+  are given M6 and M7 alone; the flow's global route still put parts of
+  them on M2 to M5 near their pins, so the trunk session routes them again
+  globally on M6 and M7 (Manufacturability rules). Leaf nets count as
+  signals.
 - Every fourth M6 and M7 track is reserved by an obstruction, so the tree
   cannot touch one.
 - A clock gate is cloned before the tree is built, once per group of at
@@ -783,25 +786,29 @@ it, so the stock DRC and LVS decks apply.
    * - Rule
      - How we meet it
    * - Clock trunks above the leaf level only on M6 and M7
-     - The project's own tree has 163 nets above the leaf level (run 30), and
-       the global router gives them M6 and M7 alone (see Clock tree). The
-       detailed router takes those layers as a guide only, so these nets are
+     - The project's own tree has 163 nets above the leaf level (run 31). The
+       flow's global route put parts of them on M2 to M5 (for one net, 12
+       of its guides on M2), and the detailed router takes the global
+       route's layers as a guide only, so these nets are
        routed first and alone, in a session of their own ahead of the route
-       stage, with M3 to M5 blocked everywhere but within 0.6 um of their
-       pins and of the SRAM pins (openings one row high), the obstructions
-       made before pin access so that the router reads them
-       (flow/trunk_route.tcl). Their wires are written out, read back in by
-       the route stage and held as special wires while the other nets are
-       routed; then they get their routed wires back (flow/trunk_hold.tcl).
-       The ECO holds them the same way; the short nets that its tap delays
-       add between a leaf driver and its delay buffer are routed with the
-       signals. The rule report judges the routed wires on the final
-       database. Not met: 818 pieces off M6 and M7 on 170 trunk nets on the
-       signed-off layout (run 30), whose trunk route still made its
-       obstructions after pin access, so the router never saw them (the
-       attempts of runs 18 and 21 as well). The trunks' own session leaves
-       322 pieces on run 30's global route (probe, run record "Run 30"); it
-       has not yet run through a whole ``make signoff``.
+       stage (flow/trunk_route.tcl): M3 and M4 are blocked everywhere but
+       within 0.3 um of their pins, M5 but within 0.15 um, M4 also around
+       the SRAM pins, the obstructions made before pin access so that the
+       router reads them; the other nets are then made special and the
+       trunks get a global route of their own on M6 and M7, so that their
+       guides lie below M6 only at their pins. Their wires are written out,
+       read back in by the route stage and held as special wires while the
+       other nets are routed; then they get their routed wires back
+       (flow/trunk_hold.tcl). The ECO holds them the same way; the short
+       nets that its tap delays add between a leaf driver and its delay
+       buffer are routed with the signals. The rule report judges the
+       routed wires on the final database. Not met: 57 pieces off M6 and
+       M7 on 163 trunk nets on the signed-off layout (run 31; run 30: 818),
+       51 of them M2 wires between neighbouring pins of one clock tap net.
+       A later commit also blocks M2 between pins of one trunk net 0.6 to
+       3 um apart, but around the pins: 9 pieces at the route stage on a
+       copy of run 31's flow (run record "Run 31"); it has not yet run
+       through a whole ``make signoff``.
    * - One site of padding on each side of scan flops, clock gates and cells
        with five or more signal pins
      - Padding is set on those masters before global placement and kept at

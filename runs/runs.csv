@@ -44,3 +44,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 29_eco_fix,signoff,0.0104,,-0.0012,,0,16369
 30_late_hold_mend,detail_route,,,,,0,
 30_late_hold_mend,signoff,0.0107,,0.0024,,0,16369
+31_trunk_session,detail_route,,,,,0,
+31_trunk_session,signoff,0.0126,,0.0119,,0,16353
