@@ -90,28 +90,30 @@ proc grow_boxes { boxes reach } {
   }
 }
 
-# Obstructions on the given layers over the die but the windows. The die is
-# swept from bottom to top between the windows' edges; each band between two
-# edges is cut where windows cross it, and bands cut alike are merged, so the
-# windows are exact.
-proc block_lower_layers { windows layers } {
+# Obstructions on the given layers over a region (the die unless given as
+# {x1 y1 x2 y2}) but the windows. The region is swept from bottom to top
+# between the windows' edges; each band between two edges is cut where
+# windows cross it, and bands cut alike are merged, so the windows are
+# exact.
+proc block_lower_layers { windows layers { region {} } } {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
-  set die [$block getDieArea]
-  set x_min [$die xMin]
-  set x_max [$die xMax]
-  set edges [list [$die yMin] [$die yMax]]
+  if { $region == {} } {
+    set die [$block getDieArea]
+    set region [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+  }
+  lassign $region x_min y_min x_max y_max
+  set edges [list $y_min $y_max]
   foreach window $windows {
     lassign $window x1 y1 x2 y2
-    lappend edges [expr { max([$die yMin], min([$die yMax], $y1)) }] \
-      [expr { max([$die yMin], min([$die yMax], $y2)) }]
+    lappend edges [expr { max($y_min, min($y_max, $y1)) }] [expr { max($y_min, min($y_max, $y2)) }]
   }
   set edges [lsort -integer -unique $edges]
   set pending [lsort -integer -index 1 $windows]
   set next 0
   set active {}
   set band_gaps {}
-  set band_bottom [$die yMin]
+  set band_bottom $y_min
   set rects {}
   foreach bottom [lrange $edges 0 end-1] top [lrange $edges 1 end] {
     while { $next < [llength $pending] && [lindex $pending $next 1] < $top } {
@@ -146,7 +148,7 @@ proc block_lower_layers { windows layers } {
     }
   }
   foreach gap $band_gaps {
-    lappend rects [list [lindex $gap 0] $band_bottom [lindex $gap 1] [$die yMax]]
+    lappend rects [list [lindex $gap 0] $band_bottom [lindex $gap 1] $y_max]
   }
   set obstructions {}
   foreach rect $rects {
@@ -184,6 +186,44 @@ proc wire_to_special { net } {
   }
 }
 
+# Obstructions on M2 between pins of one trunk net that lie 0.6 to 3 um
+# apart: over the box around both pins, grown by 0.1 um, but the windows.
+proc block_m2_between_pins { nets windows } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set near [expr { round(0.6 * $dbu) }]
+  set far [expr { round(3.0 * $dbu) }]
+  set margin [expr { round(0.1 * $dbu) }]
+  set obstructions {}
+  foreach net $nets {
+    set boxes [lmap box [trunk_pin_boxes [list $net]] {
+      list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }]
+    set count [llength $boxes]
+    for { set i 0 } { $i < $count } { incr i } {
+      lassign [lindex $boxes $i] ax1 ay1 ax2 ay2
+      for { set j [expr { $i + 1 }] } { $j < $count } { incr j } {
+        lassign [lindex $boxes $j] bx1 by1 bx2 by2
+        set gap [expr { max(0, $bx1 - $ax2, $ax1 - $bx2, $by1 - $ay2, $ay1 - $by2) }]
+        if { $gap < $near || $gap > $far } {
+          continue
+        }
+        set region [list [expr { min($ax1, $bx1) - $margin }] [expr { min($ay1, $by1) - $margin }] \
+          [expr { max($ax2, $bx2) + $margin }] [expr { max($ay2, $by2) + $margin }]]
+        lassign $region x1 y1 x2 y2
+        set local {}
+        foreach window $windows {
+          lassign $window u1 v1 u2 v2
+          if { $u1 < $x2 && $u2 > $x1 && $v1 < $y2 && $v2 > $y1 } {
+            lappend local $window
+          }
+        }
+        lappend obstructions {*}[block_lower_layers $local { M2 } $region]
+      }
+    }
+  }
+  return $obstructions
+}
+
 # Routes the trunks alone, in a session that writes no database: the other
 # nets give up their guides, since the router reads every net's guides, and
 # become special. route_args are the detailed router's arguments.
@@ -200,16 +240,21 @@ proc route_trunks_alone { route_args } {
   # the SRAMs' openings: 322 pieces at the route stage's end, against 57
   # with these openings and the global route below (trunk session on run
   # 30's global route).
-  # M2 stays open, since the cells' pins reach it for their access: an
-  # obstruction there stopped pin access with a crash.
+  # M2 stays open over the die, since the cells' pins reach it for their
+  # access (obstructions on M2 to M5 over the die but the windows stopped
+  # pin access with a crash). Between neighbouring pins of one trunk net,
+  # where the trunks had run along M2 from pin to pin just over 1 um (51 of
+  # 57 pieces), M2 is blocked but around the pins: 9 pieces (probe).
   set dbu [$block getDbUnitsPerMicron]
   set pins [trunk_pin_boxes $trunks]
-  set obstructions [block_lower_layers [grow_boxes $pins [expr { round(0.3 * $dbu) }]] { M3 }]
+  set windows [grow_boxes $pins [expr { round(0.3 * $dbu) }]]
+  set obstructions [block_lower_layers $windows { M3 }]
+  lappend obstructions {*}[block_m2_between_pins $trunks $windows]
   lappend obstructions {*}[block_lower_layers [grow_boxes $pins [expr { round(0.15 * $dbu) }]] { M5 }]
   lappend obstructions {*}[block_lower_layers \
     [concat [grow_boxes $pins [expr { round(0.3 * $dbu) }]] [grow_boxes [sram_pin_boxes] [expr { round(0.3 * $dbu) }]]] { M4 }]
   utl::info FLW 990 "Clock trunks: [llength $trunks] nets routed alone,\
-    [llength $obstructions] obstructions on M3 to M5"
+    [llength $obstructions] obstructions on M2 to M5"
   pin_access
   # The other nets become special after pin access: with them special
   # before it, pin access stopped with a crash (signal 11 in
