@@ -75,6 +75,11 @@ threads; pieces as the rule report counts them):
        trunk net 0.6 to 3 um apart, but the 0.3 um openings
      - 9 (M5 5, M2 2, M4 1, M3 1)
      - 0 violations
+   * - as the last, with openings of 0.05 um on M5 and the M2 blocks for
+       pins up to 6 um apart (after run 31, 14 threads)
+     - not counted
+     - 6,464 violations after the third iteration; stopped, the openings
+       on M5 too small for the trunks' climb to M6
    * - a second session that routes again only the nets with pieces off M6
        and M7, the other trunks held
      - not counted
