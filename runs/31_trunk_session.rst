@@ -80,6 +80,9 @@ threads; pieces as the rule report counts them):
      - not counted
      - 6,464 violations after the third iteration; stopped, the openings
        on M5 too small for the trunks' climb to M6
+   * - the flow after run 31 with openings of 0.10 um on M5 (14 threads)
+     - not counted
+     - 129 violations at the 36th iteration; stopped
    * - a second session that routes again only the nets with pieces off M6
        and M7, the other trunks held
      - not counted
