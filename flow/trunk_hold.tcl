@@ -82,6 +82,39 @@ proc sram_pin_boxes { } {
   return $boxes
 }
 
+# Openings around the pins of the given nets, as {x1 y1 x2 y2}: each pin box
+# grown by reach, but for the nets named in narrow by less where another pin
+# of the same net is near, so that the openings of neighbouring pins keep
+# 0.12 um of obstruction between them (never below least).
+proc trunk_windows { nets reach least narrow } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set apart [expr { round(0.06 * $dbu) }]
+  set windows {}
+  foreach net $nets {
+    set boxes [lmap box [trunk_pin_boxes [list $net]] {
+      list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }]
+    set own_narrow [expr { [$net getName] in $narrow }]
+    foreach box $boxes {
+      lassign $box x1 y1 x2 y2
+      set grow $reach
+      if { $own_narrow } {
+        foreach other $boxes {
+          if { $other eq $box } {
+            continue
+          }
+          lassign $other u1 v1 u2 v2
+          set gap [expr { max($u1 - $x2, $x1 - $u2, $v1 - $y2, $y1 - $v2) }]
+          set grow [expr { min($grow, max($least, $gap / 2 - $apart)) }]
+        }
+      }
+      lappend windows [list [expr { $x1 - $grow }] [expr { $y1 - $grow }] \
+        [expr { $x2 + $grow }] [expr { $y2 + $grow }]]
+    }
+  }
+  return $windows
+}
+
 # The boxes grown by reach on each side, as {x1 y1 x2 y2}
 proc grow_boxes { boxes reach } {
   lmap box $boxes {
@@ -188,13 +221,20 @@ proc wire_to_special { net } {
 
 # Obstructions on M2 between pins of one trunk net that lie 0.6 to 3 um
 # apart: over the box around both pins, grown by 0.1 um, but the windows.
-proc block_m2_between_pins { nets windows } {
+# For the nets named in narrow, pins up to 6 um apart and the box grown by
+# 0.2 um.
+proc block_m2_between_pins { nets windows { narrow {} } } {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set near [expr { round(0.6 * $dbu) }]
-  set far [expr { round(3.0 * $dbu) }]
-  set margin [expr { round(0.1 * $dbu) }]
   set obstructions {}
   foreach net $nets {
+    if { [$net getName] in $narrow } {
+      set far [expr { round(6.0 * $dbu) }]
+      set margin [expr { round(0.2 * $dbu) }]
+    } else {
+      set far [expr { round(3.0 * $dbu) }]
+      set margin [expr { round(0.1 * $dbu) }]
+    }
     set boxes [lmap box [trunk_pin_boxes [list $net]] {
       list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
     }]
@@ -227,7 +267,7 @@ proc block_m2_between_pins { nets windows } {
 # Routes the trunks alone, in a session that writes no database: the other
 # nets give up their guides, since the router reads every net's guides, and
 # become special. route_args are the detailed router's arguments.
-proc route_trunks_alone { route_args } {
+proc route_trunks_alone { route_args { narrow {} } } {
   set block [ord::get_db_block]
   set trunks [trunk_nets]
   # Openings in M3 to M5 around each trunk pin leave room for the climb to
@@ -245,16 +285,23 @@ proc route_trunks_alone { route_args } {
   # pin access with a crash). Between neighbouring pins of one trunk net,
   # where the trunks had run along M2 from pin to pin just over 1 um (51 of
   # 57 pieces), M2 is blocked but around the pins: 9 pieces (probe).
+  # A second session (trunk_route.tcl) narrows the openings of the nets
+  # that still ran between their own pins below M6 in the first (narrow),
+  # where the openings of neighbouring pins had merged: on M3 up a column
+  # of clock gates 0.54 um apart, on M4 along a row of them 0.6 um apart.
+  # Narrowed for every trunk net, the session did not converge (37
+  # violations from its fourth iteration on, 27 GB; probe).
   set dbu [$block getDbUnitsPerMicron]
-  set pins [trunk_pin_boxes $trunks]
-  set windows [grow_boxes $pins [expr { round(0.3 * $dbu) }]]
+  set least [expr { round(0.12 * $dbu) }]
+  set windows [trunk_windows $trunks [expr { round(0.3 * $dbu) }] $least $narrow]
   set obstructions [block_lower_layers $windows { M3 }]
-  lappend obstructions {*}[block_m2_between_pins $trunks $windows]
-  lappend obstructions {*}[block_lower_layers [grow_boxes $pins [expr { round(0.15 * $dbu) }]] { M5 }]
+  lappend obstructions {*}[block_m2_between_pins $trunks $windows $narrow]
   lappend obstructions {*}[block_lower_layers \
-    [concat [grow_boxes $pins [expr { round(0.3 * $dbu) }]] [grow_boxes [sram_pin_boxes] [expr { round(0.3 * $dbu) }]]] { M4 }]
-  utl::info FLW 990 "Clock trunks: [llength $trunks] nets routed alone,\
-    [llength $obstructions] obstructions on M2 to M5"
+    [trunk_windows $trunks [expr { round(0.15 * $dbu) }] $least $narrow] { M5 }]
+  lappend obstructions {*}[block_lower_layers \
+    [concat $windows [grow_boxes [sram_pin_boxes] [expr { round(0.3 * $dbu) }]]] { M4 }]
+  utl::info FLW 990 "Clock trunks: [llength $trunks] nets routed alone\
+    ([llength $narrow] with narrow openings), [llength $obstructions] obstructions on M2 to M5"
   pin_access
   # The other nets become special after pin access: with them special
   # before it, pin access stopped with a crash (signal 11 in
@@ -276,6 +323,322 @@ proc route_trunks_alone { route_args } {
   set_routing_layers -signal M6-M7 -clock M6-M7
   global_route -verbose
   detailed_route {*}$route_args -no_pin_access
+  trunk_jogs_to_m7
+}
+
+# M5 JOGS MOVED TO M7
+# Where a trunk steps between two M6 tracks inside another trunk's opening,
+# the router takes M5 for the step (five jogs of 0.15 to 0.28 um on run
+# 31's global route, at openings of 0.15 um; smaller openings did not
+# converge). After the trunks' detailed route each such step, an M5 wire
+# more than 1 um from the net's own pins between two vias up to M6 wires,
+# is drawn on the nearest M7 track where it keeps its distances: the M5
+# wire becomes an M7 wire, its two M5-M6 vias M6-M7 vias, and the M6 wires'
+# ends move onto that track.
+
+# Metal on M6 and M7 and cuts on V6: every net's wires and special wires and
+# the block's obstructions, as {layer x1 y1 x2 y2 net} (net {} for an
+# obstruction).
+proc upper_shapes { } {
+  set block [ord::get_db_block]
+  set shapes {}
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set iterator [odb::dbWirePathItr]
+  foreach net [$block getNets] {
+    set name [$net getName]
+    set wire [$net getWire]
+    if { $wire != "NULL" } {
+      $iterator begin $wire
+      while { [$iterator getNextPath $path] } {
+        while { [$iterator getNextShape $path_shape] } {
+          set shape [$path_shape cget -shape]
+          if { [$shape isVia] } {
+            set via [$shape getTechVia]
+            if { $via == "NULL" } {
+              set via [$shape getVia]
+            }
+            lappend shapes {*}[via_shapes $via {*}[$shape getViaXY] $name]
+          } elseif { [[$shape getTechLayer] getName] in { M6 M7 } } {
+            lappend shapes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] \
+              [$shape xMax] [$shape yMax] $name]
+          }
+        }
+      }
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if { [$box isVia] } {
+          set via [$box getTechVia]
+          if { $via == "NULL" } {
+            set via [$box getBlockVia]
+          }
+          lappend shapes {*}[via_shapes $via {*}[$box getViaXY] $name]
+        } elseif { [[$box getTechLayer] getName] in { M6 M7 } } {
+          lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] \
+            [$box xMax] [$box yMax] $name]
+        }
+      }
+    }
+  }
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if { [[$box getTechLayer] getName] in { M6 M7 V6 } } {
+      lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] \
+        [$box xMax] [$box yMax] {}]
+    }
+  }
+  return $shapes
+}
+
+# A via's shapes on M6, M7 and V6 at (x, y)
+proc via_shapes { via x y name } {
+  set shapes {}
+  foreach box [$via getBoxes] {
+    set layer_name [[$box getTechLayer] getName]
+    if { $layer_name in { M6 M7 V6 } } {
+      lappend shapes [list $layer_name [expr { $x + [$box xMin] }] [expr { $y + [$box yMin] }] \
+        [expr { $x + [$box xMax] }] [expr { $y + [$box yMax] }] $name]
+    }
+  }
+  return $shapes
+}
+
+# The first shape of another net (or any cut) too near one of the new
+# shapes, or {}. From the technology LEF's M6 and M7 rules: a shape in line
+# keeps the end-to-end spacing (0.04 um); one beside it the spacing
+# (0.032 um) along the run and the corner spacing (0.04 um) off it, and on
+# the next track the end-of-line keep-out (0.048 um) off a line end. Cuts
+# on V6 keep 0.045 um, the sign-off deck's spacing.
+proc jog_conflict { shapes net new } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set spacing [expr { round(0.032 * $dbu) }]
+  set end_to_end [expr { round(0.04 * $dbu) }]
+  set corner [expr { round(0.04 * $dbu) }]
+  set keepout [expr { round(0.048 * $dbu) }]
+  set next_track [expr { round(0.0335 * $dbu) }]
+  set cut [expr { round(0.045 * $dbu) }]
+  foreach shape $new {
+    lassign $shape layer_name x1 y1 x2 y2
+    foreach other $shapes {
+      lassign $other other_layer u1 v1 u2 v2 other_net
+      if { $other_layer ne $layer_name || ($other_net eq $net && $layer_name ne "V6") } {
+        continue
+      }
+      set gap_x [expr { max($u1 - $x2, $x1 - $u2) }]
+      set gap_y [expr { max($v1 - $y2, $y1 - $v2) }]
+      if { $layer_name eq "V6" } {
+        set near [expr { $gap_x < $cut && $gap_y < $cut }]
+      } else {
+        if { $layer_name eq "M6" } {
+          set along $gap_x
+          set across $gap_y
+        } else {
+          set along $gap_y
+          set across $gap_x
+        }
+        if { $across < 0 } {
+          set near [expr { $along < $end_to_end }]
+        } elseif { $across < $spacing } {
+          set near [expr { $along < $corner }]
+        } elseif { $across < $next_track } {
+          set near [expr { $along >= 0 && $along < $keepout }]
+        } else {
+          set near 0
+        }
+      }
+      if { $near } {
+        set owner [expr { $other_net eq {} ? "an obstruction" : $other_net }]
+        return "$layer_name of $owner at ([expr { $u1 / double($dbu) }], [expr { $v1 / double($dbu) }])"
+      }
+    }
+  }
+  return {}
+}
+
+proc trunk_jogs_to_m7 { } {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr { round(1.0 * $dbu) }]
+  set search [expr { round(0.2 * $dbu) }]
+  set m6 [$tech findLayer M6]
+  set m7 [$tech findLayer M7]
+  set half6 [expr { [$m6 getWidth] / 2 }]
+  set half7 [expr { [$m7 getWidth] / 2 }]
+  set tracks [[$block findTrackGrid $m7] getGridX]
+  set via_boxes [lmap box [[$tech findVia VIA67] getBoxes] {
+    list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }]
+  set shapes [upper_shapes]
+  set moved 0
+  set kept 0
+  foreach net [trunk_nets] {
+    set name [$net getName]
+    set pins [lmap box [trunk_pin_boxes [list $net]] {
+      list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }]
+    set paths [trunk_decode [$net getWire]]
+    set changed 0
+    for { set i 0 } { $i < [llength $paths] } { incr i } {
+      lassign [lindex $paths $i] layer_name type rule steps
+      if { $layer_name ne "M5" || [llength $steps] != 2 || [lindex $steps 1 0] ne "POINT" } {
+        continue
+      }
+      lassign [lindex $steps 0] kind x y_low
+      lassign [lindex $steps 1] kind x_end y_high
+      if { $x != $x_end || $y_low == $y_high } {
+        continue
+      }
+      if { $y_low > $y_high } {
+        lassign [list $y_high $y_low] y_low y_high
+      }
+      set own 0
+      foreach pin $pins {
+        lassign $pin u1 v1 u2 v2
+        if { $x >= $u1 - $reach && $x <= $u2 + $reach && $y_low >= $v1 - $reach && $y_high <= $v2 + $reach } {
+          set own 1
+          break
+        }
+      }
+      if { $own } {
+        continue
+      }
+      # its two vias up to M6 and the M6 wires that end on them
+      set vias {}
+      set ends {}
+      set others 0
+      for { set j 0 } { $j < [llength $paths] } { incr j } {
+        if { $j == $i } {
+          continue
+        }
+        lassign [lindex $paths $j] path_layer path_type path_rule path_steps
+        foreach step $path_steps {
+          if { [lindex $step 0] ni { POINT EXT } || [lindex $step 1] != $x
+               || [lindex $step 2] ni [list $y_low $y_high] } {
+            continue
+          }
+          if { $path_layer eq "M5" && [lindex $path_steps end] eq {TECH_VIA VIA56} } {
+            lappend vias $j
+          } elseif { $path_layer eq "M6" && [lindex $path_steps end 0] ne "TECH_VIA" } {
+            lappend ends $j
+          } else {
+            incr others
+          }
+        }
+      }
+      set where "([expr { $x / double($dbu) }], [expr { $y_low / double($dbu) }])"
+      if { [llength $vias] != 2 || [llength $ends] < 2 || $others } {
+        utl::info FLW 967 "Clock trunks: $name keeps its M5 piece at $where, not a step between two M6 wires"
+        incr kept
+        continue
+      }
+      set candidates {}
+      foreach track $tracks {
+        if { abs($track - $x) <= $search } {
+          lappend candidates [list [expr { abs($track - $x) }] $track]
+        }
+      }
+      set done 0
+      foreach candidate [lsort -integer -index 0 $candidates] {
+        set x_new [lindex $candidate 1]
+        set new [list [list M7 [expr { $x_new - $half7 }] [expr { $y_low - $half7 }] \
+          [expr { $x_new + $half7 }] [expr { $y_high + $half7 }]]]
+        foreach y [list $y_low $y_high] {
+          foreach box $via_boxes {
+            lassign $box box_layer x1 y1 x2 y2
+            lappend new [list $box_layer [expr { $x_new + $x1 }] [expr { $y + $y1 }] \
+              [expr { $x_new + $x2 }] [expr { $y + $y2 }]]
+          }
+          lappend new [list M6 [expr { min($x, $x_new) - $half6 }] [expr { $y - $half6 }] \
+            [expr { max($x, $x_new) + $half6 }] [expr { $y + $half6 }]]
+        }
+        set conflict [jog_conflict $shapes $name $new]
+        if { $conflict ne {} } {
+          utl::info FLW 967 "Clock trunks: $name step at $where not on the M7 track at\
+            [expr { $x_new / double($dbu) }] um: $conflict"
+          continue
+        }
+        lset paths $i [list M7 ROUTED {} [list [list POINT $x_new $y_low] [list POINT $x_new $y_high]]]
+        foreach j $vias {
+          set y [lindex $paths $j 3 0 2]
+          lset paths $j [list M6 ROUTED {} [list [list POINT $x_new $y] {TECH_VIA VIA67}]]
+        }
+        foreach j $ends {
+          set path_steps [lindex $paths $j 3]
+          for { set k 0 } { $k < [llength $path_steps] } { incr k } {
+            if { [lindex $path_steps $k 0] in { POINT EXT } && [lindex $path_steps $k 1] == $x
+                 && [lindex $path_steps $k 2] in [list $y_low $y_high] } {
+              lset path_steps $k 1 $x_new
+            }
+          }
+          lset paths $j 3 $path_steps
+        }
+        foreach shape $new {
+          lappend shapes [list {*}$shape $name]
+        }
+        utl::info FLW 966 "Clock trunks: $name step on M5 at $where to\
+          [expr { $y_high / double($dbu) }] um drawn on M7 at [expr { $x_new / double($dbu) }] um"
+        set done 1
+        set changed 1
+        incr moved
+        break
+      }
+      if { !$done } {
+        incr kept
+      }
+    }
+    if { $changed } {
+      odb::dbWire_destroy [$net getWire]
+      trunk_encode [odb::dbWire_create $net] $paths
+    }
+  }
+  utl::info FLW 968 "Clock trunks: $moved steps on M5 drawn on M7, $kept kept"
+}
+
+# Trunk nets with a wire below M6 that does not lie within 1 um of one of
+# the net's own pins, as the manufacturability rule report judges them, and
+# the number of such wires.
+proc trunk_offenders { } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set reach [expr { round(1.0 * $dbu) }]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set iterator [odb::dbWirePathItr]
+  set nets {}
+  set pieces 0
+  foreach net [trunk_nets] {
+    set pins [lmap box [trunk_pin_boxes [list $net]] {
+      list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }]
+    set off 0
+    $iterator begin [$net getWire]
+    while { [$iterator getNextPath $path] } {
+      while { [$iterator getNextShape $path_shape] } {
+        set shape [$path_shape cget -shape]
+        if { [$shape isVia] || [[$shape getTechLayer] getName] in { M6 M7 } } {
+          continue
+        }
+        set near 0
+        foreach pin $pins {
+          lassign $pin u1 v1 u2 v2
+          if { [$shape xMin] >= $u1 - $reach && [$shape xMax] <= $u2 + $reach
+               && [$shape yMin] >= $v1 - $reach && [$shape yMax] <= $v2 + $reach } {
+            set near 1
+            break
+          }
+        }
+        if { !$near } {
+          incr off
+        }
+      }
+    }
+    if { $off } {
+      lappend nets [$net getName]
+      incr pieces $off
+    }
+  }
+  return [list $nets $pieces]
 }
 
 # THE TRUNKS' WIRES BETWEEN SESSIONS
