@@ -786,7 +786,7 @@ it, so the stock DRC and LVS decks apply.
    * - Rule
      - How we meet it
    * - Clock trunks above the leaf level only on M6 and M7
-     - The project's own tree has 163 nets above the leaf level (run 31). The
+     - The project's own tree has 163 nets above the leaf level (run 33). The
        flow's global route put parts of them on M2 to M5 (for one net, 12
        of its guides on M2), and the detailed router takes the global
        route's layers as a guide only, so these nets are
@@ -796,19 +796,25 @@ it, so the stock DRC and LVS decks apply.
        the SRAM pins, the obstructions made before pin access so that the
        router reads them; the other nets are then made special and the
        trunks get a global route of their own on M6 and M7, so that their
-       guides lie below M6 only at their pins. Their wires are written out,
+       guides lie below M6 only at their pins. M2 is blocked between pins
+       of one trunk net 0.6 to 3 um apart, but around the pins. After the
+       trunks' detailed route, an M5 step between two M6 tracks away from
+       the net's pins is drawn on the nearest M7 track that keeps the
+       technology's distances. A trunk net that still runs between its own
+       pins below M6 (where the openings of neighbouring pins merge) gets a
+       second session, with narrowed openings that keep 0.12 um of
+       obstruction between neighbouring pins. Their wires are written out,
        read back in by the route stage and held as special wires while the
        other nets are routed; then they get their routed wires back
        (flow/trunk_hold.tcl). The ECO holds them the same way; the short
        nets that its tap delays add between a leaf driver and its delay
        buffer are routed with the signals. The rule report judges the
-       routed wires on the final database. Not met: 57 pieces off M6 and
-       M7 on 163 trunk nets on the signed-off layout (run 31; run 30: 818),
-       51 of them M2 wires between neighbouring pins of one clock tap net.
-       A later commit also blocks M2 between pins of one trunk net 0.6 to
-       3 um apart, but around the pins: 9 pieces at the route stage on a
-       copy of run 31's flow (run record "Run 31"); it has not yet run
-       through a whole ``make signoff``.
+       routed wires on the final database. Not met: 7 pieces off M6 and
+       M7 on 3 trunk nets on the signed-off layout (run 33; run 31: 57; run
+       30: 818). The route stage left none; the ECO's second route pass,
+       which runs with the trunks released and without their obstructions,
+       moved parts of three trunks onto M4 and M5 around one step drawn on
+       M7 (run record "Runs 32 and 33").
    * - One site of padding on each side of scan flops, clock gates and cells
        with five or more signal pins
      - Padding is set on those masters before global placement and kept at

@@ -46,3 +46,6 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 30_late_hold_mend,signoff,0.0107,,0.0024,,0,16369
 31_trunk_session,detail_route,,,,,0,
 31_trunk_session,signoff,0.0126,,0.0119,,0,16353
+32_trunk_pairs,detail_route,,,,,0,
+33_trunk_steps,detail_route,,,,,0,
+33_trunk_steps,signoff,0.0109,,0.0106,,0,16354
