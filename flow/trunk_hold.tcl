@@ -406,14 +406,17 @@ proc via_shapes { via x y name } {
 
 # The first shape of another net (or any cut) too near one of the new
 # shapes, or {}. From the technology LEF's M6 and M7 rules: a shape in line
-# keeps the end-to-end spacing (0.04 um); one beside it the spacing
-# (0.032 um) along the run and the corner spacing (0.04 um) off it, and on
-# the next track the end-of-line keep-out (0.048 um) off a line end. Cuts
-# on V6 keep 0.045 um, the sign-off deck's spacing.
+# keeps the end-of-line keep-out (0.048 um ahead of a line end); one beside
+# it the spacing (0.032 um) along the run and the corner spacing (0.04 um)
+# off it, and on the next track the keep-out off a line end. Cuts on V6
+# keep 0.045 um, the sign-off deck's spacing. With only the end-to-end
+# spacing (0.04 um) kept in line, run 33's root trunk got a step whose M6
+# end stood 0.042 um from another trunk's via pad, and the ECO's route with
+# the trunks released rerouted that place on M4 and M5 (run record "Runs 32
+# and 33").
 proc jog_conflict { shapes net new } {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set spacing [expr { round(0.032 * $dbu) }]
-  set end_to_end [expr { round(0.04 * $dbu) }]
   set corner [expr { round(0.04 * $dbu) }]
   set keepout [expr { round(0.048 * $dbu) }]
   set next_track [expr { round(0.0335 * $dbu) }]
@@ -438,7 +441,7 @@ proc jog_conflict { shapes net new } {
           set across $gap_x
         }
         if { $across < 0 } {
-          set near [expr { $along < $end_to_end }]
+          set near [expr { $along < $keepout }]
         } elseif { $across < $spacing } {
           set near [expr { $along < $corner }]
         } elseif { $across < $next_track } {

@@ -207,9 +207,13 @@ What stays open
 ---------------
 
 - Rule (c): 7 pieces of 12,898 on 3 trunk nets on run 33's signed-off
-  layout. Next: keep 0.048 um along the track for drawn steps (the root's
-  step then stays on M5, one piece of 0.216 um), narrow the M5 openings of
-  the pins that such a step runs through in the second session, and check
-  the trunks' wires after the ECO's released pass, so that a repair there
-  that leaves M6 and M7 is seen at the ECO rather than at the rule report.
+  layout. The commit after the figures' commit keeps 0.048 um ahead of a
+  line end for drawn steps; on run 32's trunk wires the root's step then
+  stays on M5 (one piece of 0.216 um) and the other four are drawn on the
+  same M7 tracks as in run 33 (a session that reads the wires, 20 seconds).
+  It has not run through a whole ``make signoff``. Next: narrow the M5
+  openings of the pins that a kept step runs through in the second
+  session, and check the trunks' wires after the ECO's released pass, so
+  that a repair there that leaves M6 and M7 is seen at the ECO rather than
+  at the rule report.
 - Release 1.0 is not marked.

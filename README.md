@@ -20,7 +20,8 @@ checks passed): setup at SS +10.9 ps, hold +10.6 ps (FF), +23.0 ps (TT) and +33.
 slew or capacitance over its limit, DRC, LVS and IR drop clean. The project's own
 manufacturability rule report still fails rule (c): 7 clock trunk pieces on 3 nets lie off M6
 and M7 (run 31: 57; run 30: 818), so release 1.0 is not marked (section Release). All figures
-below come from commit 22c52f7's flow. The tool `signoff` is required.
+below come from commit 22c52f7's flow; a later commit changes how the trunks' M5 steps are
+drawn on M7 and has not run through a whole `make signoff`. The tool `signoff` is required.
 
 ## Targets and results
 
@@ -107,7 +108,9 @@ Open:
   between M6 tracks are drawn on M7, and the nets that still run between their own pins below
   M6 are routed again with narrowed openings. The route stage left no piece; the seven come
   from the ECO's second route pass, which runs with the trunks released and moved parts of
-  three trunks onto M4 and M5 around one drawn step (run record "Runs 32 and 33").
+  three trunks onto M4 and M5 around one drawn step (run record "Runs 32 and 33"). A later
+  commit keeps 0.048 um ahead of a drawn step's line ends, so that this step stays on M5 (one
+  piece on run 32's trunk wires); it has not run through a whole `make signoff`.
 - Release 1.0 is not marked: the rule report does not pass on the signed-off layout.
 - The design is about twice the planned 50,000 cells.
 
