@@ -215,10 +215,28 @@ proc eco_route { } {
   # Run 12's route left one short between a trunk's via stack at a driver pin
   # and a signal wire on M4, which the router did not count while the trunk was
   # held. With the trunks released, a second pass finds and repairs such
-  # violations.
+  # violations. It also routes again the trunks that a violation between
+  # two of them touches, and then takes M4 and M5 too: run 33's drawn root
+  # step stood 0.042 um from another trunk's line end, and the pass left 7
+  # trunk wires below M6 away from their pins on the ECO's layout, none on
+  # the routed layout before it. The same pass on run 33's routed layout,
+  # with guides over the trunks' own wires, left 7 on clktrunk_root_clk and
+  # clktrunk_3_1_clk (probe), so the trunks get no guides here; the steps
+  # drawn on M7 keep their distances instead (trunk_hold.tcl). The count is
+  # written after each pass.
+  eco_trunk_report held
   eco_detailed_route $::env(REPORTS_DIR)/6_eco_drc_released.rpt
+  eco_trunk_report released
   filler_placement $::env(FILL_CELLS)
   global_connect
+}
+
+# The trunks' wires below M6 away from their pins, as the rule report
+# judges them, after the named step
+proc eco_trunk_report { step } {
+  lassign [trunk_offenders] nets pieces
+  utl::info FLW 932 "ECO: $pieces trunk wires below M6 away from their pins on\
+    [llength $nets] nets after the $step route: $nets"
 }
 
 # The router can stop with DRT-1231 (a pin without an access point) on a

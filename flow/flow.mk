@@ -148,12 +148,13 @@ $(FLOW_STAMPS)/route.hash: $(FLOW_STAMPS)/grt.done FORCE
 	$(call update_hash,$(FLOW_ROUTE_INPUTS))
 
 $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.hash
-	rm -f $(FLOW_RESULTS)/5_1_trunks_narrow.txt
+	rm -f $(FLOW_RESULTS)/5_1_trunks_narrow.txt $(FLOW_RESULTS)/5_1_trunks_kept.txt
 	$(FLOW_ROUTE_ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(FLOW_ROOT)/flow/trunk_route.tcl \
 	  RUN_LOG_NAME_STEM=5_1_trunks
-	test -f $(FLOW_RESULTS)/5_1_trunks_narrow.txt
+	test -f $(FLOW_RESULTS)/5_1_trunks_narrow.txt -a -f $(FLOW_RESULTS)/5_1_trunks_kept.txt
 	if test -s $(FLOW_RESULTS)/5_1_trunks_narrow.txt; then \
-	  TRUNK_NARROW=$(FLOW_RESULTS)/5_1_trunks_narrow.txt $(FLOW_ROUTE_ORFS) NUM_CORES=$(ROUTE_CORES) run \
+	  TRUNK_NARROW=$(FLOW_RESULTS)/5_1_trunks_narrow.txt TRUNK_KEPT=$(FLOW_RESULTS)/5_1_trunks_kept.txt \
+	    $(FLOW_ROUTE_ORFS) NUM_CORES=$(ROUTE_CORES) run \
 	    RUN_SCRIPT=$(FLOW_ROOT)/flow/trunk_route.tcl RUN_LOG_NAME_STEM=5_1_trunks_narrow; \
 	fi
 	$(FLOW_ROUTE_ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell \

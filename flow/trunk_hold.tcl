@@ -267,7 +267,7 @@ proc block_m2_between_pins { nets windows { narrow {} } } {
 # Routes the trunks alone, in a session that writes no database: the other
 # nets give up their guides, since the router reads every net's guides, and
 # become special. route_args are the detailed router's arguments.
-proc route_trunks_alone { route_args { narrow {} } } {
+proc route_trunks_alone { route_args { narrow {} } { kept {} } } {
   set block [ord::get_db_block]
   set trunks [trunk_nets]
   # Openings in M3 to M5 around each trunk pin leave room for the climb to
@@ -300,6 +300,7 @@ proc route_trunks_alone { route_args { narrow {} } } {
     [trunk_windows $trunks [expr { round(0.15 * $dbu) }] $least $narrow] { M5 }]
   lappend obstructions {*}[block_lower_layers \
     [concat $windows [grow_boxes [sram_pin_boxes] [expr { round(0.3 * $dbu) }]]] { M4 }]
+  lappend obstructions {*}[block_kept_pieces $kept]
   utl::info FLW 990 "Clock trunks: [llength $trunks] nets routed alone\
     ([llength $narrow] with narrow openings), [llength $obstructions] obstructions on M2 to M5"
   pin_access
@@ -324,6 +325,30 @@ proc route_trunks_alone { route_args { narrow {} } } {
   global_route -verbose
   detailed_route {*}$route_args -no_pin_access
   trunk_jogs_to_m7
+}
+
+# M5 pieces that the first session kept (trunk_jogs_to_m7), each as
+# {net x y_low y_high}, are blocked on M5 in the second: over the piece's
+# own M5 track and the next track on each side, and over its length. The
+# root's step between two M6 tracks, 0.216 um long at x = 77.388 um inside
+# another trunk's opening, found no M7 track there that kept its distances
+# (run 34's first attempt): 0.042 um from clktrunk_3_1_clk's line end on
+# one, the reserved tracks, and clktrunk_4_2_clk's wires on the others.
+# The block ends 0.036 um from a wire on the track after the next, more
+# than M5's spacing (0.024 um), so another net's via pad there keeps it.
+proc block_kept_pieces { kept } {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set m5 [$tech findLayer M5]
+  set pitch [$m5 getPitch]
+  set half [expr { [$m5 getWidth] / 2 }]
+  set obstructions {}
+  foreach piece $kept {
+    lassign $piece name x y_low y_high
+    lappend obstructions [odb::dbObstruction_create $block $m5 \
+      [expr { $x - $pitch }] [expr { $y_low - $half }] [expr { $x + $pitch }] [expr { $y_high + $half }]]
+  }
+  return $obstructions
 }
 
 # M5 JOGS MOVED TO M7
@@ -476,6 +501,7 @@ proc trunk_jogs_to_m7 { } {
   set shapes [upper_shapes]
   set moved 0
   set kept 0
+  set ::trunk_kept_pieces {}
   foreach net [trunk_nets] {
     set name [$net getName]
     set pins [lmap box [trunk_pin_boxes [list $net]] {
@@ -533,6 +559,7 @@ proc trunk_jogs_to_m7 { } {
       set where "([expr { $x / double($dbu) }], [expr { $y_low / double($dbu) }])"
       if { [llength $vias] != 2 || [llength $ends] < 2 || $others } {
         utl::info FLW 967 "Clock trunks: $name keeps its M5 piece at $where, not a step between two M6 wires"
+        lappend ::trunk_kept_pieces [list $name $x $y_low $y_high]
         incr kept
         continue
       }
@@ -588,6 +615,7 @@ proc trunk_jogs_to_m7 { } {
         break
       }
       if { !$done } {
+        lappend ::trunk_kept_pieces [list $name $x $y_low $y_high]
         incr kept
       }
     }

@@ -6,24 +6,36 @@
 # The first session writes the trunk nets that still have a wire below M6
 # away from their own pins to 5_1_trunks_narrow.txt; when there are any, the
 # route stage runs a second session with TRUNK_NARROW naming that file,
-# which routes all trunks again with those nets' openings narrowed and
-# writes 5_1_trunks.tcl anew.
+# which routes all trunks again with those nets' openings narrowed and the
+# M5 pieces that the first kept (5_1_trunks_kept.txt, TRUNK_KEPT) blocked,
+# and writes 5_1_trunks.tcl anew.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_1_grt.odb 5_1_grt.sdc
 source [file join [file dirname [info script]] trunk_hold.tcl]
-set narrow {}
-if { [info exists ::env(TRUNK_NARROW)] } {
-  set file [open $::env(TRUNK_NARROW)]
-  set narrow [read $file]
+proc read_list { name } {
+  set file [open $name]
+  set items [read $file]
+  close $file
+  return $items
+}
+proc write_list { name items } {
+  set file [open $name w]
+  puts -nonewline $file $items
   close $file
 }
-route_trunks_alone [list -output_drc $::env(REPORTS_DIR)/5_route_trunks_drc.rpt -verbose 1] $narrow
+set narrow {}
+set kept {}
+if { [info exists ::env(TRUNK_NARROW)] } {
+  set narrow [read_list $::env(TRUNK_NARROW)]
+  set kept [read_list $::env(TRUNK_KEPT)]
+}
+route_trunks_alone [list -output_drc $::env(REPORTS_DIR)/5_route_trunks_drc.rpt -verbose 1] \
+  $narrow $kept
 lassign [trunk_offenders] offenders pieces
 utl::info FLW 969 "Clock trunks: $pieces wires below M6 away from their pins on\
   [llength $offenders] nets: $offenders"
 if { $narrow == {} } {
-  set file [open $::env(RESULTS_DIR)/5_1_trunks_narrow.txt w]
-  puts -nonewline $file $offenders
-  close $file
+  write_list $::env(RESULTS_DIR)/5_1_trunks_narrow.txt $offenders
+  write_list $::env(RESULTS_DIR)/5_1_trunks_kept.txt $::trunk_kept_pieces
 }
 export_trunks $::env(RESULTS_DIR)/5_1_trunks.tcl
