@@ -96,9 +96,9 @@ the delay outside the block within the cycle:
      - 4.0 ns
      - Cluster control, west edge
 
-The budgets count from the registers' mean clock arrival. On the run 33
+The budgets count from the registers' mean clock arrival. On the run 34
 layout (signed off) every port register of ``clk`` lies within 58.8 ps
-(5% of the period) of that mean at SS, TT and FF: at most 38.7, 29.5 and
+(5% of the period) of that mean at SS, TT and FF: at most 38.6, 29.5 and
 31.2 ps, at ``u_rob.lmem_wr_data[220]`` (SS), ``u_tracker.rsp_valid_q``
 (TT) and ``u_core_reset.g_stretch.stretch_q[1]`` (FF). The chip
 should still time the ports on the Liberty models, whose arcs carry each
@@ -116,7 +116,7 @@ Clocks
   between them is needed, and the block synchronizes every crossing itself.
 - The clock trees are inside the block. The Liberty model gives the insertion
   delay from each clock pin, which the chip's clock tree balances against.
-  On the run 33 layout (signed off) the registers' late clock arrivals
+  On the run 34 layout (signed off) the registers' late clock arrivals
   are (layout report). The ECO clocks the late branches of the ``clk`` tree
   with SLVT cells (plan, section Clock tree), which brought the spread from
   334 ps (run 19) to 101 ps at WC:
@@ -134,13 +134,13 @@ Clocks
      * - ``clk``
        - WC
        - 468 ps
-       - 569 ps
+       - 570 ps
        - 511 ps
        - 101 ps
      * - ``clk``
        - BC
        - 296 ps
-       - 369 ps
+       - 368 ps
        - 331 ps
        - 72 ps
      * - ``pclk``
@@ -302,7 +302,7 @@ Power
   down to the straps adds to it, so the chip must keep its own share within
   what remains of its total budget.
 - The power at the workload's activity is given by the sign-off power check
-  and kept in the run records: 85.9 mW on the run 33 layout, for which the
+  and kept in the run records: 85.9 mW on the run 34 layout, for which the
   sign-off IR check read 0.88% on VDD and 1.16% on VSS (6.2 and 8.1 mV),
   within the 2% held to here (signed off).
 

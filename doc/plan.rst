@@ -786,7 +786,7 @@ it, so the stock DRC and LVS decks apply.
    * - Rule
      - How we meet it
    * - Clock trunks above the leaf level only on M6 and M7
-     - The project's own tree has 163 nets above the leaf level (run 33). The
+     - The project's own tree has 163 nets above the leaf level (run 34). The
        flow's global route put parts of them on M2 to M5 (for one net, 12
        of its guides on M2), and the detailed router takes the global
        route's layers as a guide only, so these nets are
@@ -803,18 +803,19 @@ it, so the stock DRC and LVS decks apply.
        technology's distances. A trunk net that still runs between its own
        pins below M6 (where the openings of neighbouring pins merge) gets a
        second session, with narrowed openings that keep 0.12 um of
-       obstruction between neighbouring pins. Their wires are written out,
+       obstruction between neighbouring pins, and with M5 blocked over each
+       step that found no M7 track in the first. Their wires are written out,
        read back in by the route stage and held as special wires while the
        other nets are routed; then they get their routed wires back
        (flow/trunk_hold.tcl). The ECO holds them the same way; the short
        nets that its tap delays add between a leaf driver and its delay
        buffer are routed with the signals. The rule report judges the
-       routed wires on the final database. Not met: 7 pieces off M6 and
-       M7 on 3 trunk nets on the signed-off layout (run 33; run 31: 57; run
-       30: 818). The route stage left none; the ECO's second route pass,
-       which runs with the trunks released and without their obstructions,
-       moved parts of three trunks onto M4 and M5 around one step drawn on
-       M7 (run record "Runs 32 and 33").
+       routed wires on the final database, and the ECO writes the count
+       after each of its route passes. Met: 0 of 12,896 pieces off M6 and
+       M7 on the signed-off layout (run 34; run 33: 7, moved there by the
+       ECO's released route pass around a step drawn 0.042 um from another
+       trunk's line end; run 31: 57; run 30: 818; run records "Runs 32 and
+       33" and "Run 34").
    * - One site of padding on each side of scan flops, clock gates and cells
        with five or more signal pins
      - Padding is set on those masters before global placement and kept at

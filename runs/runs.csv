@@ -49,3 +49,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 32_trunk_pairs,detail_route,,,,,0,
 33_trunk_steps,detail_route,,,,,0,
 33_trunk_steps,signoff,0.0109,,0.0106,,0,16354
+34_trunk_kept,detail_route,,,,,0,
+34_trunk_kept,signoff,0.0108,,0.0106,,0,16354

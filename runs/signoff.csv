@@ -8,11 +8,11 @@ rosefinch_pfs,core_area_um2,54879.5
 rosefinch_pfs,die_area_um2,56202.3
 rosefinch_pfs,excepted_endpoints,3684
 rosefinch_pfs,exceptions,26
-rosefinch_pfs,hold_slack_ns,0.010564
+rosefinch_pfs,hold_slack_ns,0.010561
 rosefinch_pfs,max_delays_ns,11.176
 rosefinch_pfs,period_ns,1.176
-rosefinch_pfs,power_mw,85.9243
-rosefinch_pfs,setup_slack_ns,0.010912
+rosefinch_pfs,power_mw,85.9234
+rosefinch_pfs,setup_slack_ns,0.010821
 rosefinch_pfs,synth_cells,96635
 rosefinch_pfs,timed_endpoints,81154
-rosefinch_pfs,wire_length_um,953537
+rosefinch_pfs,wire_length_um,953547

@@ -10,47 +10,48 @@ OpenROAD-flow-scripts.
 
 ![routed layout](runs/routed.png)
 
-The design is **signed off by the `signoff` command** and **not released**. Its latest layout
-(run 33, `make signoff` at commit 22c52f7 from the route stage on, in a build folder whose
-stages up to global routing have the same input hashes as those of run 30, which started from
-an empty build folder at commit 0477fbd) is the flow routed to a GDS, with the clock trunks
-routed in sessions of their own, repaired by the scripted ECO and by two rounds of the ECO fix
-stage on sign-off's own extraction. Its recorded whole `signoff run` ends **SIGNOFF PASS** (28
-checks passed): setup at SS +10.9 ps, hold +10.6 ps (FF), +23.0 ps (TT) and +33.3 ps (SS), no
-slew or capacitance over its limit, DRC, LVS and IR drop clean. The project's own
-manufacturability rule report still fails rule (c): 7 clock trunk pieces on 3 nets lie off M6
-and M7 (run 31: 57; run 30: 818), so release 1.0 is not marked (section Release). All figures
-below come from commit 22c52f7's flow; a later commit changes how the trunks' M5 steps are
-drawn on M7 and has not run through a whole `make signoff`. The tool `signoff` is required.
+The design is **signed off by the `signoff` command** and **released as 1.0** (tag `v1.0`,
+section Release). Its layout (run 34, `make signoff` at commit c88e021 from the route stage on,
+in a build folder whose stages up to global routing have the same input hashes as those of run
+30, which started from an empty build folder at commit 0477fbd) is the flow routed to a GDS,
+with the clock trunks routed in sessions of their own, repaired by the scripted ECO and by two
+rounds of the ECO fix stage on sign-off's own extraction. Its recorded whole `signoff run` ends
+**SIGNOFF PASS** (28 checks passed): setup at SS +10.8 ps, hold +10.6 ps (FF), +23.3 ps (TT)
+and +33.4 ps (SS), no slew or capacitance over its limit, DRC, LVS and IR drop clean. The
+project's own manufacturability rule report passes all three rules on the same layout (run 33:
+7 clock trunk pieces off M6 and M7). All figures below come from commit c88e021's flow, which
+the release commit carries unchanged. A `make signoff` of the release commit from an empty build
+folder has not run in full: its stages up to global routing are run 30's. The tool `signoff` is
+required.
 
 ## Targets and results
 
-Rows marked run 33 come from the run record "Runs 32 and 33" and `runs/signoff.csv` (recorded,
-run 33; layout report and rule report on the same layout).
+Rows marked run 34 come from the run record "Run 34" and `runs/signoff.csv` (recorded, run 34;
+layout report and rule report on the same layout).
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 850 MHz (1.176 ns) | met: setup +10.9 ps at SS (run 25: -17.3 ps on 14 endpoints) | run 33, `signoff run` |
-| hold | met at every corner | met: +33.3 ps (SS), +23.0 ps (TT), +10.6 ps (FF) (run 29: -1.2 ps at FF) | run 33, `signoff run` |
+| core clock at SS, 0.63 V, 100 C | 850 MHz (1.176 ns) | met: setup +10.8 ps at SS (run 25: -17.3 ps on 14 endpoints) | run 34, `signoff run` |
+| hold | met at every corner | met: +33.4 ps (SS), +23.3 ps (TT), +10.6 ps (FF) (run 29: -1.2 ps at FF) | run 34, `signoff run` |
 | local-memory rate, all channels active | at least 990 beats per 1000 cycles | 996, with descriptor reads inside the window | bench `workload` |
 | semaphore increment to dependent read | at most 10 cycles | 9 | bench `sem_latency` |
 | issue arbiter | different channels back to back | 21 reads, 15 back-to-back pairs of different channels before the first response; no cycle lost to the arbiter | bench `arbiter` |
 | outline | fixed at RTL freeze, 56,190 to 56,215 um2 | die 502.79 x 111.78 um, 56,202.3 um2 | `signoff run` (goals) |
-| size | about 50,000 cells | 96,635 at synthesis, 88,055 logic cells without buffers and ties; 113,686 placed | run 33, `signoff run` and layout report |
-| SLVT share | at most 28% | 8.1% (9,164 of 113,686 cells) | run 33, layout report |
-| clock tree | trunk on M6 and M7, skew and insertion recorded | `clk` insertion 510.7 ps (WC) and 331.2 ps (BC) on average, spread 101.1 and 72.3 ps over 17,932 registers (run 19: 334 and 215); clock slew at TT 42.3 ps, none over 60 ps; port skew 38.7 ps (SS), 29.5 ps (TT), 31.2 ps (FF) against 58.8 ps (run 19: 95.7 ps) | run 33, layout report and `signoff run` |
-| clock trunk layers | only M6 and M7 above the leaf level | **not met**: 7 pieces of 12,898 off M6 and M7, on 3 of the 163 trunk nets (excerpt `runs/33_rules.txt`; run 31: 57, run 30: 818); the route stage left none, and the ECO's second route pass, with the trunks released, moved parts of three trunks onto M4 and M5 in one place | run 33, rule report |
-| scan | 16 chains, one on `pclk`, shift checked | 15 chains of `clk` flops and one of `pclk` flops (18,020 scan flops); the shift simulation passes on the final netlist (1,260 cycles) | run 33, own checks |
+| size | about 50,000 cells | 96,635 at synthesis, 88,055 logic cells without buffers and ties; 113,685 placed | run 34, `signoff run` and layout report |
+| SLVT share | at most 28% | 8.1% (9,155 of 113,685 cells) | run 34, layout report |
+| clock tree | trunk on M6 and M7, skew and insertion recorded | `clk` insertion 510.6 ps (WC) and 331.1 ps (BC) on average, spread 101.2 and 72.3 ps over 17,932 registers (run 19: 334 and 215); clock slew at TT 42.3 ps, none over 60 ps; port skew 38.6 ps (SS), 29.5 ps (TT), 31.2 ps (FF) against 58.8 ps (run 19: 95.7 ps) | run 34, layout report and `signoff run` |
+| clock trunk layers | only M6 and M7 above the leaf level | met: 0 of 12,896 pieces of the 163 trunk nets off M6 and M7 away from their pins (excerpt `runs/34_rules.txt`; run 33: 7, run 31: 57, run 30: 818) | run 34, rule report |
+| scan | 16 chains, one on `pclk`, shift checked | 15 chains of `clk` flops and one of `pclk` flops (18,020 scan flops); the shift simulation passes on the final netlist (1,260 cycles) | run 34, own checks |
 | layers | signals M1 to M7, power M8 and M9 | held | floorplan check, rule report |
 | pins | NoC south, local memory and semaphores north, APB, clocks and scan west | held | floorplan check |
-| placement padding, reserved M6 and M7 tracks | rules applied | 0 violations of 35,023 padded cells and 541,263 M6 and M7 shapes | run 33, rule report |
-| detailed routing | clean | 0 router violations with no iteration cap (both trunk sessions, the route, the ECO's and both fix rounds' routes); `routing` passes | run 33 |
-| LVS | clean | passes | run 33, `signoff run` |
-| DRC | no class of error beyond a stock block's | passes | run 33, `signoff run` |
-| static IR drop | at most 2% per rail | VDD 0.88% (6.2 mV), VSS 1.16% (8.1 mV) | run 33, `signoff run` |
-| data slew and capacitance | Liberty's limits | met: none over (run 25: 2 pins at 323.1 ps) | run 33, `signoff run` |
-| power on the workload | recorded | 85.9 mW (TT) | run 33, `signoff run` |
-| equivalence with the RTL | proved | `rtl` and `equiv` pass | run 33, `signoff run` |
+| placement padding, reserved M6 and M7 tracks | rules applied | 0 violations of 35,023 padded cells and 541,268 M6 and M7 shapes (excerpt `runs/34_rules.txt`) | run 34, rule report |
+| detailed routing | clean | 0 router violations with no iteration cap (both trunk sessions, the route, the ECO's and both fix rounds' routes); `routing` passes | run 34 |
+| LVS | clean | passes | run 34, `signoff run` |
+| DRC | no class of error beyond a stock block's | passes | run 34, `signoff run` |
+| static IR drop | at most 2% per rail | VDD 0.88% (6.2 mV), VSS 1.16% (8.1 mV) | run 34, `signoff run` |
+| data slew and capacitance | Liberty's limits | met: none over (run 25: 2 pins at 323.1 ps) | run 34, `signoff run` |
+| power on the workload | recorded | 85.9 mW (TT) | run 34, `signoff run` |
+| equivalence with the RTL | proved | `rtl` and `equiv` pass | run 34, `signoff run` |
 
 ## Status
 
@@ -64,65 +65,68 @@ Closed:
   table. Both Murphi models pass (`make model`).
 - Every unit at full size. `NUM_CHANNELS` is 24, nearest the planned size (run 01).
 - All eleven bench runs pass, coverage and mutants reach the command's bars, and gatesim
-  passes on the synthesized and the final netlist (run 33). CI runs them.
-- The whole `signoff run` on run 33's layout: SIGNOFF PASS, 28 checks passed (setup +10.9 ps
+  passes on the synthesized and the final netlist (run 34). CI runs them.
+- The whole `signoff run` on run 34's layout: SIGNOFF PASS, 28 checks passed (setup +10.8 ps
   at SS, hold +10.6 ps, DRC, LVS, IR drop 0.88% and 1.16%, equivalence with the RTL, structure,
   crossings, placement, grid, macros, routing, parasitics, corners, power, clocks, electrical,
-  SDC, constraints and exceptions), as on runs 31 (setup +12.6 ps, hold +11.9 ps) and 30. The hold
-  miss of runs 25 to 29 (-1.2 ps at FF on a sideband scan input) closed with a delay cell at
-  the endpoint's pin after the fix stage's legalisation, where hold repair had counted the
-  endpoint met on its estimates (run record "Run 30").
+  SDC, constraints and exceptions), as on runs 33 (setup +10.9 ps, hold +10.6 ps), 31 and 30.
+  The hold miss of runs 25 to 29 (-1.2 ps at FF on a sideband scan input) closed with a delay
+  cell at the endpoint's pin after the fix stage's legalisation, where hold repair had counted
+  the endpoint met on its estimates (run record "Run 30").
+- The manufacturability rule report passes on the signed-off layout (run 34): rules (a) and
+  (b) 0, and rule (c) 0 of 12,896 trunk pieces (run 33: 7, run 31: 57, run 30: 818). The trunks
+  are routed in sessions of their own (`flow/trunk_route.tcl`) with M3 to M5 blocked but around
+  their pins and a global route of their own on M6 and M7; M2 is blocked between neighbouring
+  pins of one trunk net, steps on M5 between M6 tracks are drawn on M7 where they keep their
+  distances, and a second session narrows the openings of the nets that still run below M6
+  and blocks M5 over each step that found no M7 track (run record "Run 34"). The ECO writes
+  the trunk pieces below M6 after each route pass: 0 after all six of run 34's.
 - The four-state reset simulation passes and fails on its bad input. The scan shift
-  simulation passes on run 33's netlist (16 chains, 1,260 cycles), and the layout report
+  simulation passes on run 34's netlist (16 chains, 1,260 cycles), and the layout report
   passes (cells and macros 56.3% of the core, SLVT 8.1%). All 17 bad-input cases of the own
-  checks are rejected (run 33).
-- Port skew at SS, TT and FF (run 33: 38.7, 29.5 and 31.2 ps against 58.8; run 19: 95.7 ps on
+  checks are rejected (run 34).
+- Port skew at SS, TT and FF (run 34: 38.6, 29.5 and 31.2 ps against 58.8; run 19: 95.7 ps on
   214 of 966 port registers at SS). The trunk reached the strip's west columns up to 88 ps
   before the east ones, because east of the centre its nodes sit off the mid-height line
   around the SRAMs. The ECO takes the SLVT twin of every clock cell whose registers are all
   within 40 ps of the mean or later, and delays the taps still more than 45 ps early by a
   stage (flow/clock_balance.tcl).
-- Clock slew at TT: 42.3 ps, none over 60 ps (run 33; run 19: 53.9 ps).
-- Detailed routing converges to zero violations with no cap on its iterations (run 33's two
-  trunk sessions and route: 39 minutes on 14 threads, with run 32 beside it), and antenna
-  repair runs (the kit has no antenna rules).
+- Clock slew at TT: 42.3 ps, none over 60 ps (run 34; run 19: 53.9 ps).
+- Detailed routing converges to zero violations with no cap on its iterations (run 34's two
+  trunk sessions and route: 30 minutes on 14 threads), and antenna repair runs (the kit has no
+  antenna rules).
 - The flow repeats itself: run 30, on a new machine, repeated run 29's route (32,493
   violations after its first iteration, 0 at its end), its ECO (4,322 nets routed again, 6,615
   violations to 0) and its first fix round's figures, and a clean clone's placement and
   detailed route had the same checksums as run 25's.
-
-- Hand-off views from run 33's signed-off layout (`make views`, variant `fix2`): the views
+- Hand-off views from run 34's signed-off layout (`make views`, variant `fix2`): the views
   check passes (LEF outline, pins and reserved tracks; Liberty pins at SS and FF; both SDCs;
-  Liberty insertion at `clk` 403.9 to 510.3 ps against sign-off's 406.8 to 500.0 ps; 1,119
-  port arcs within 60 ps of sign-off at SS, largest difference 38.5 ps), excerpt in
-  `runs/33_views_check.txt`, and all 9 bad-input cases of the check are rejected on run 33's
+  Liberty insertion at `clk` 403.9 to 510.4 ps against sign-off's 406.8 to 500.1 ps; 1,119
+  port arcs within 60 ps of sign-off at SS, largest difference 38.3 ps), excerpt in
+  `runs/34_views_check.txt`, and all 9 bad-input cases of the check are rejected on run 34's
   views (`make views-faults`).
 
 Open:
 
-- Clock trunk layers (rule (c) of the rule report, row `rule-report` in `signoff/pending`):
-  7 pieces off M6 and M7 on 3 of the 163 trunk nets of the signed-off layout (run 33; run 31:
-  57, run 30: 818). The trunks are routed in sessions of their own (`flow/trunk_route.tcl`)
-  with M3 to M5 blocked but around their pins before pin access and a global route of their
-  own on M6 and M7; M2 is blocked between neighbouring pins of one trunk net, steps on M5
-  between M6 tracks are drawn on M7, and the nets that still run between their own pins below
-  M6 are routed again with narrowed openings. The route stage left no piece; the seven come
-  from the ECO's second route pass, which runs with the trunks released and moved parts of
-  three trunks onto M4 and M5 around one drawn step (run record "Runs 32 and 33"). A later
-  commit keeps 0.048 um ahead of a drawn step's line ends, so that this step stays on M5 (one
-  piece on run 32's trunk wires); it has not run through a whole `make signoff`.
-- Release 1.0 is not marked: the rule report does not pass on the signed-off layout.
+- A `make signoff` of the release commit from an empty build folder has not run in full. Run
+  34 ran from the route stage on; the stages before it are run 30's, from an empty build folder
+  at commit 0477fbd, with the same input hashes as the release commit's.
+- Whether the second trunk session's M5 blocks converge on another global route is not known:
+  they were needed once, for one step (run record "Run 34").
 - The design is about twice the planned 50,000 cells.
 
 ## Release
 
-Release 1.0 is not marked and the tag `v1.0` is not set. The latest candidate is commit
-22c52f7's flow, whose `make signoff` (run 33) gave the figures above and SIGNOFF PASS, but the
-project's manufacturability rule report fails rule (c) on that layout (7 pieces), and the
-customer's rules are part of the release. `signoff run signoff/rosefinch_pfs.toml -D
-variant=fix2 --release` on run 33's layout (07:55 to 08:15, 12 threads, with `make
-views` and the own checks beside it): **SIGNOFF PASS**, 29 checks passed with the release bars,
-among them `record` (every figure equal to `runs/signoff.csv`).
+Release 1.0 is the commit tagged `v1.0`. Its flow, scripts and RTL are those of commit c88e021,
+whose `make signoff` (run 34, from the route stage on) gave the figures above, SIGNOFF PASS and
+the own checks' passes, the manufacturability rule report among them; the release commit adds
+only the run record, the figures' excerpts, the layout picture and the documents that follow
+them. `signoff run signoff/rosefinch_pfs.toml -j 12 -D variant=fix2 --release --out
+build/signoff_release` on run 34's layout (11:45 to 12:03, 12 threads, with `make views`
+beside it): **SIGNOFF PASS**, 29 checks passed with the release bars, among them `record`
+(19 of 19 figures equal to `runs/signoff.csv`). What the release has not had: a `make signoff`
+from an empty build folder of this commit (its stages up to global routing are run 30's, with
+the same input hashes; section Status).
 
 ## Layout of the repository
 
@@ -202,8 +206,10 @@ route stage on, took about 2 hours 55 minutes (trunk session and route 28 minute
 threads; run record "Run 31"). Run 33, from the route stage on, took 3 hours 26 minutes
 (04:42 to 08:08; two trunk sessions and the route 39 minutes on 14 threads), of which about
 23 minutes were an extraction and ECO that were stopped and run again (run record "Runs 32
-and 33"). Probes of 4 to 6 threads, and in
-run 33 another whole run, ran beside them.
+and 33"). Run 34, from the route stage on, took 2 hours 36 minutes (09:05 to 11:41; two
+trunk sessions and the route 30 minutes on 14 threads, with a 4-thread probe beside them for
+its first 23 minutes). Probes of 4 to 6 threads, and in run 33 another whole run, ran beside
+them.
 
 Other targets:
 
