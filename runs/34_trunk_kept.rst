@@ -148,3 +148,9 @@ What stays open
 - The ECO's released pass can still reroute a trunk if two trunks'
   shapes break a rule between them; the counts after each pass now show
   it at the ECO.
+- A clean clone of the release commit, in an empty build folder, ran the
+  flow through global routing (12:23 to 13:38, 8 threads): the synthesized
+  netlist equals the one run 34 started from but for the source paths in
+  its attributes; ``2_floorplan.odb``, ``3_place.odb``, ``4_1_cts_tree.odb``
+  and ``4_cts.odb`` have the same MD5 sums; ``5_1_grt.odb`` does not, and
+  where it differs has not been examined.

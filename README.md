@@ -110,7 +110,11 @@ Open:
 
 - A `make signoff` of the release commit from an empty build folder has not run in full. Run
   34 ran from the route stage on; the stages before it are run 30's, from an empty build folder
-  at commit 0477fbd, with the same input hashes as the release commit's.
+  at commit 0477fbd, with the same input hashes as the release commit's. A clean clone of
+  the release commit ran the flow from an empty build folder through global routing (12:23 to
+  13:38, 8 threads): its synthesized netlist equals run 34's but for the source paths in its
+  attributes, and its floorplan, placement and tree databases are byte for byte run 34's; its
+  global-route database differs in checksum, which has not been examined.
 - Whether the second trunk session's M5 blocks converge on another global route is not known:
   they were needed once, for one step (run record "Run 34").
 - The design is about twice the planned 50,000 cells.
