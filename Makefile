@@ -27,6 +27,7 @@ ci:
 # FIRST STAGE
 ci-function:
 	signoff run $(CONFIG) -j 4 --only lock,design,bench,coverage,mutants
+	$(MAKE) --no-print-directory eco1-bench
 
 ci-xcheck: xcheck xcheck-fault
 
@@ -118,14 +119,25 @@ own-check-faults:
 	sh tests/layout_reports_bad_input.sh $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/4_cts.odb
 
 # WHOLE SIGN-OFF
+# Release 1.0 to its signed-off layout, the check of that layout against the
+# released one, then release 1.1's ECO on it. Every part runs, and any
+# failure fails, but the ECO never starts from a layout other than the
+# released one.
+signoff: flow-final
+	status=0; \
+	$(MAKE) --no-print-directory signoff-1.0 || status=1; \
+	$(MAKE) --no-print-directory release-1.0-check || exit 1; \
+	$(MAKE) --no-print-directory signoff-1.1 || status=1; \
+	exit $$status
+
+# RELEASE 1.0
 # Builds the layout to GDS, extracts it as sign-off does, repairs it on that
 # extraction by the ECO stage, extracts the ECO's layout and repairs it
 # locally on that extraction by the ECO fix stage, extracts that layout and
 # runs the fix stage again on it, then runs the sign-off command on the
-# second round's layout and records its figures, then the own checks. Every
-# part runs, and any failure fails. The extraction reads the routed layout
-# of FLOW_VARIANT.
-signoff: flow-final
+# second round's layout and records its figures, then the own checks. The
+# extraction reads the routed layout of FLOW_VARIANT.
+signoff-1.0: flow-final
 	signoff run $(CONFIG) -j 12 --only parasitics -D variant=$(FLOW_VARIANT) --out $(FLOW_ECO_INPUT) \
 	  || test -f $(FLOW_ECO_SPEF)/SS.spef
 	$(MAKE) --no-print-directory flow-eco-only
@@ -141,23 +153,111 @@ signoff: flow-final
 	$(MAKE) --no-print-directory own-check-faults || status=1; \
 	exit $$status
 
+# RELEASED LAYOUT
+# The digest of the rebuilt release 1.0 layout, part by part, against the
+# committed digest of the released one
+RELEASE_1_0_DIGEST := $(FLOW_ROOT)/signoff/release_1.0.digest
+RELEASE_1_0_DB := $(FLOW_RESULTS_ROOT)/fix2/6_final.odb
+
+release-1.0-check:
+	mkdir -p $(FINAL_REPORTS)
+	DIGEST_DB=$(RELEASE_1_0_DB) DIGEST_OUT=$(FINAL_REPORTS)/release_1.0.digest \
+	  openroad -exit -no_init -no_splash scripts/layout_digest.tcl
+	scripts/layout_digest_check.sh $(RELEASE_1_0_DIGEST) $(FINAL_REPORTS)/release_1.0.digest
+
+# RELEASE 1.1
+# The patched RTL and bench live in a copy of the checkout, whose build
+# folder is this one. The copy synthesizes the patched RTL as the variant
+# eco1_synth, the netlist additions are synthesized apart, and the ECO
+# (eco_error_tag.tcl) adds them to release 1.0's layout as the variant eco1.
+# Its repair (eco_error_tag_fix.tcl) runs on sign-off's extraction of that
+# layout and writes the variant eco1_fix, which the ECO's configuration
+# judges from the copy.
+ECO1_ROOT := $(FLOW_ROOT)/build/eco1
+ECO1_TREE := $(ECO1_ROOT)/tree
+ECO1_CONFIG := signoff/rosefinch_pfs_eco1.toml
+ECO1_PATCH := $(FLOW_ROOT)/eco/error_tag.patch
+export ECO_SYNTH := $(FLOW_RESULTS_ROOT)/eco1_synth/1_2_yosys.v
+export ECO_JSON := $(ECO1_ROOT)/additions.json
+ECO1_SPEF := $(FLOW_ROOT)/build/signoff/rosefinch_pfs/parasitics
+ECO1_FIX_INPUT := $(FLOW_ROOT)/build/signoff/eco1_fix_input
+
+.PHONY: signoff-1.0 signoff-1.1 release-1.0-check eco1-tree eco1-synth eco1-additions \
+  flow-eco1-only flow-eco1-fix-only eco1-bench
+
+eco1-tree:
+	rm -rf $(ECO1_TREE)
+	mkdir -p $(ECO1_TREE)
+	tar -C $(FLOW_ROOT) --exclude=./build --exclude=./.git -cf - . | tar -C $(ECO1_TREE) -xf -
+	patch -d $(ECO1_TREE) -p1 --no-backup-if-mismatch < $(ECO1_PATCH)
+	ln -s ../.. $(ECO1_TREE)/build
+
+eco1-synth: eco1-tree
+	$(MAKE) --no-print-directory -C $(ECO1_TREE) flow-netlist FLOW_VARIANT=eco1_synth
+
+eco1-additions:
+	mkdir -p $(ECO1_ROOT)
+	ECO_DELTA=$(FLOW_ROOT)/eco/rpfs_error_tag_eco.v ECO_DONT_USE='$(FLOW_DONT_USE)' \
+	  yosys -q -c $(FLOW_ROOT)/eco/synth_eco.tcl -l $(ECO1_ROOT)/additions.log > /dev/null
+
+flow-eco1-only:
+	$(call eco_stage,eco1,$(FLOW_RESULTS_ROOT)/fix2,$(ECO1_SPEF),eco_error_tag)
+
+flow-eco1-fix-only:
+	$(call eco_stage,eco1_fix,$(FLOW_RESULTS_ROOT)/eco1,$(ECO1_FIX_INPUT)/parasitics,eco_error_tag_fix)
+
+# The ECO's whole sign-off run records into the copy's run table, which is
+# then the checkout's
+signoff-1.1: eco1-synth eco1-additions
+	$(MAKE) --no-print-directory flow-eco1-only
+	cd $(ECO1_TREE) && signoff run $(ECO1_CONFIG) -j 12 --only parasitics -D variant=eco1 \
+	  --out $(ECO1_FIX_INPUT) || test -f $(ECO1_FIX_INPUT)/parasitics/SS.spef
+	$(MAKE) --no-print-directory flow-eco1-fix-only
+	status=0; \
+	(cd $(ECO1_TREE) && signoff run $(ECO1_CONFIG) -j 12 -D variant=eco1_fix --record) || status=1; \
+	cp $(ECO1_TREE)/runs/signoff.csv $(FLOW_ROOT)/runs/signoff.csv || status=1; \
+	$(MAKE) --no-print-directory -C $(ECO1_TREE) own-checks FLOW_VARIANT=eco1_fix \
+	  FINAL_REPORTS=$(FLOW_ROOT)/build/reports/eco1 || status=1; \
+	exit $$status
+
+# The ECO's bench on the patched copy, as CI runs it
+eco1-bench: eco1-tree
+	cd $(ECO1_TREE) && signoff run $(ECO1_CONFIG) -j 4 --only lock,design,bench --out build/signoff/eco1_bench
+
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty at the slow and fast corners, netlist, scan DEF, SPEF and
 # the SDC of each mode, then their check against the final database, the
-# netlist and the port timing that the last whole sign-off run wrote for the
-# functional mode at SS. The views come from the layout that the last
-# `make signoff` judged, the ECO fix's, with that run's extraction.
-VIEWS_PORT_TIMING := $(FLOW_ROOT)/build/signoff/rosefinch_pfs/timing/func/SS/sta.tsv
-VIEWS_VARIANT ?= fix2
+# netlist and the port timing that the release's last whole sign-off run
+# wrote for the functional mode at SS, with that run's extraction.
+# VIEWS_RELEASE=1.0 takes release 1.0's last repair round (fix2) into
+# build/views; VIEWS_RELEASE=1.1 takes the ECO's layout (eco1_fix) into
+# build/views_1.1, and its LEF must then equal release 1.0's.
+VIEWS_RELEASE ?= 1.0
+ifeq ($(VIEWS_RELEASE),1.1)
+VIEWS_VARIANT := eco1_fix
+VIEWS_SIGNOFF := rosefinch_pfs_eco1
+VIEWS_OUT := $(FLOW_ROOT)/build/views_1.1
+else
+VIEWS_VARIANT := fix2
+VIEWS_SIGNOFF := rosefinch_pfs
+VIEWS_OUT := $(FLOW_VIEWS)
+endif
+VIEWS_PORT_TIMING := $(FLOW_ROOT)/build/signoff/$(VIEWS_SIGNOFF)/timing/func/SS/sta.tsv
 VIEWS_DB := $(FLOW_BUILD)/results/asap7/rosefinch_pfs/$(VIEWS_VARIANT)/6_final.odb
 
 views:
-	$(MAKE) --no-print-directory flow-views FLOW_VARIANT=$(VIEWS_VARIANT)
+	$(MAKE) --no-print-directory flow-views FLOW_VARIANT=$(VIEWS_VARIANT) FLOW_VIEWS=$(VIEWS_OUT) \
+	  FLOW_VIEWS_SPEF=$(FLOW_ROOT)/build/signoff/$(VIEWS_SIGNOFF)/parasitics
 	mkdir -p $(FINAL_REPORTS)
-	set -o pipefail; VIEWS_DIR=$(FLOW_VIEWS) VIEWS_DB=$(VIEWS_DB) \
+	set -o pipefail; VIEWS_DIR=$(VIEWS_OUT) VIEWS_DB=$(VIEWS_DB) \
 	  VIEWS_PORT_TIMING=$(VIEWS_PORT_TIMING) openroad -python -exit -no_init -no_splash scripts/check_views.py \
-	  | tee $(FINAL_REPORTS)/views_check.log
+	  | tee $(FINAL_REPORTS)/views_check_$(VIEWS_RELEASE).log
+ifeq ($(VIEWS_RELEASE),1.1)
+	scripts/lef_compare.sh $(FLOW_VIEWS)/rosefinch_pfs.lef $(VIEWS_OUT)/rosefinch_pfs.lef \
+	  | tee -a $(FINAL_REPORTS)/views_check_$(VIEWS_RELEASE).log
+endif
 
 # The views check must fail on each of its bad inputs
 views-faults:
-	tests/views_bad_input.sh $(FLOW_VIEWS) $(VIEWS_DB) $(VIEWS_PORT_TIMING)
+	tests/views_bad_input.sh $(VIEWS_OUT) $(VIEWS_DB) $(VIEWS_PORT_TIMING)
+	tests/lef_compare_bad_input.sh $(VIEWS_OUT)/rosefinch_pfs.lef

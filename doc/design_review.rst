@@ -281,3 +281,68 @@ architecture or the RTL.
        that both keep the port's last response until the next one and read
        zero after a core reset.
      - Port checks of the testbench in every run
+
+
+Review of release 1.1
+=====================
+
+The ``ERROR_TAG`` change and its ECO on the release 1.0 layout were reviewed
+in the same way before the change was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - ``UNKNOWN_TAG`` holds tag 0x21, software writes ``ERROR`` = 0x1, and
+       in that cycle a new unknown tag 0x57 arrives. The bit stays set, but a
+       capture rule that reads the bits before the clear sees them set and
+       keeps 0x21, so 0x57 is never reported.
+     - high
+     - Capture when both tag error bits are clear after this cycle's clear.
+       The specification, section Error capture, states the rule.
+     - ``error_tag``, the case with an error in the clearing cycle
+   * - E2
+     - A new flop joined to the nearest leaf net lands on
+       ``g_head[5].head_clk`` in the APB block, or on the tracker's
+       response-data gate, and clocks only on a ``CH_HEAD`` write or one
+       cycle late.
+     - high
+     - Each new flop joins a leaf of the clock and clock gate that the
+       patched synthesis gives it, and the ECO script checks the leaf's
+       source against that synthesis before routing.
+     - The ECO's clock check (FLW-1109), equivalence against the patched
+       synthesis, the bench on the ECO netlist (gatesim)
+   * - E3
+     - Copying the changed registers' fan-in cones from the new synthesis
+       sweeps the 24-way read mux gates of 1.0, which the frozen placement
+       check counts as removed cells.
+     - high
+     - The change is written as additions: a decode term for 0x018 and one
+       AND-OR level ahead of the changed D pins of ``rdata_q`` and
+       ``decode_error_q``, with the new registers.
+     - The ECO configuration's frozen check with no removed cell, and its
+       goal on cells added
+   * - E4
+     - The swept read-mux gate of ``cfg_bank_lsb`` moves a pin of a net that
+       runs to the tracker and the four address generators, and those paths
+       were the worst in runs 23, 28 and 30, with 10.8 ps of margin in
+       release 1.0.
+     - medium
+     - The additions leave those nets alone, and the ECO records setup at
+       SS after its route and before repair.
+     - The ECO's run record and its sign-off timing
+   * - E5
+     - A clean rebuild's global-route database differs from the released
+       one's, so the ECO in ``make signoff`` could start from a layout other
+       than the released one and still pass its frozen check.
+     - high
+     - Find the difference, and hold the rebuilt release 1.0 layout to a
+       committed digest of the released one before the ECO.
+     - The digest check in ``make signoff``, seen to stop once on a changed
+       database

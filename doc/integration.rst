@@ -307,6 +307,37 @@ Power
   within the 2% held to here (signed off).
 
 
+Release 1.1
+===========
+
+Release 1.1 adds one register, ``ERROR_TAG`` at 0x018, which tells software
+which beat set the first tag error (interface specification, section Error
+capture). The offset was unmapped in release 1.0, where an access to it
+completes with ``apb_pslverr``. Software that probes 0x018 to find the
+release gets a read without error from release 1.1. Nothing else in the
+register map or at the ports changes.
+
+Release 1.1 is an ECO on the release 1.0 layout (plan, section Release 1.1).
+Its outline, pins, pin order, power grid, clock tree cells and every release
+1.0 cell keep their places. The ECO adds 200 cells, 36 of them flops, in the
+APB register block and next to the tracker, and routes again only the nets
+whose pins changed. Release 1.0 has no spare cells, so the new cells take
+free sites where filler cells stood, and every layer changes in the regions
+that they touch. This is a limit of release 1.0: a later ECO can only be a
+metal-only change if its cells are already placed.
+
+- Each new flop is clocked from an existing leaf net of the ungated ``clk``
+  tree, next to the registers that it sits among.
+- Each new flop joins a chain of ``clk`` flops ahead of its nearest one, so
+  chains 0 to 14 are up to 36 flops longer in total, and the scan DEF of
+  release 1.1 gives the new order.
+- ``make views VIEWS_RELEASE=1.1`` writes release 1.1's views into
+  build/views_1.1 and checks them as release 1.0's are checked. Its LEF must
+  equal release 1.0's in size, pins and obstructions
+  (scripts/lef_compare.sh). The Liberty models, netlist, SPEF, scan DEF and
+  GDS are new.
+
+
 Hand-off views
 ==============
 

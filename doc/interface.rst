@@ -547,6 +547,13 @@ writes.
      - RO
      - 0
      - Bit c is high while channel c is active.
+   * - 0x018
+     - ``ERROR_TAG``
+     - RO
+     - 0 (core reset)
+     - Release 1.1 only. The response error that was captured, see Error
+       capture. [0] ``VALID``, [1] ``KIND``, [15:8] ``TAG``, [23:16]
+       ``DUE_TAG``, [28:24] ``CHANNEL``.
    * - 0x100 + 16c
      - ``CH_HEAD``
      - RW
@@ -603,8 +610,8 @@ Errors
 
    * - Access
      - Outcome
-   * - Unmapped offset, including 0x018 to 0x0FC, 0x100 + 16 x
-       ``NUM_CHANNELS`` and above
+   * - Unmapped offset, including 0x01C to 0x0FC (0x018 to 0x0FC in release
+       1.0), 0x100 + 16 x ``NUM_CHANNELS`` and above
      - ``apb_pslverr``, no effect, reads return zero
    * - ``apb_paddr[1:0]`` not zero
      - ``apb_pslverr``, no effect, reads return zero
@@ -631,6 +638,59 @@ Outside the drain the block checks the tag sequence on the response link.
 During the drain every beat is dropped and no error bit is set. A beat then
 counts as the second beat of a dropped read only if it repeats that read's
 tag, so a response cut in two by the reset does not shift the pairing.
+
+Error capture
+-------------
+
+Release 1.1 adds ``ERROR_TAG``, which tells software which beat set the first
+of the two tag errors. An error of either kind is flagged by itself, one cycle
+after its beat, and the two kinds are never flagged in the same cycle.
+
+A flagged ``UNKNOWN_TAG`` or ``TAG_SEQUENCE`` error is captured when both
+bits are clear after the ``ERROR`` write of that cycle, if any, has cleared
+its bits. An error flagged in the cycle in which a write clears the last set
+bit is therefore captured. An error flagged while either bit stays set is not
+captured, so the register keeps the first error after both bits were clear.
+``HEAD_BUSY`` plays no part.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - Field
+     - Bits
+     - Value
+   * - ``VALID``
+     - [0]
+     - ``UNKNOWN_TAG`` OR ``TAG_SEQUENCE``, as ``ERROR`` reads at the same
+       time.
+   * - ``KIND``
+     - [1]
+     - 0 for ``UNKNOWN_TAG``, 1 for ``TAG_SEQUENCE``.
+   * - ``TAG``
+     - [15:8]
+     - Tag carried by the beat that set the error.
+   * - ``DUE_TAG``
+     - [23:16]
+     - ``TAG_SEQUENCE``: tag of the read whose second beat was due.
+       ``UNKNOWN_TAG``: 0.
+   * - ``CHANNEL``
+     - [28:24]
+     - ``TAG_SEQUENCE``: channel of the read whose second beat was due.
+       ``UNKNOWN_TAG``: 0.
+
+- ``KIND``, ``TAG``, ``DUE_TAG`` and ``CHANNEL`` keep the last capture after
+  both bits are cleared, while ``VALID`` reads 0. The next capture replaces
+  them all.
+- A first beat with an unknown tag is dropped with the next beat, and if
+  that beat carries another tag, ``TAG_SEQUENCE`` is set as well. Such an
+  error is captured only if software cleared ``UNKNOWN_TAG`` between the
+  two beats. ``DUE_TAG`` is then the unknown tag, and ``CHANNEL`` is not
+  specified.
+- During the drain no error is flagged, so nothing is captured.
+- A core reset sets every field to 0. An APB reset leaves the register
+  unchanged, as it leaves ``ERROR``.
+- A write to ``ERROR_TAG`` completes with ``apb_pslverr`` and has no effect.
 
 
 Requests that meet

@@ -973,3 +973,81 @@ Own scripts
 
 Everything else is checked by ``signoff`` with the limits of the
 specification.
+
+
+Release 1.1
+===========
+
+Release 1.1 adds ``ERROR_TAG`` (interface specification, section Error
+capture) as an ECO on the release 1.0 layout. The 1.0 RTL and flow scripts
+stay as they are, so ``make signoff`` still rebuilds the 1.0 layout, and the
+RTL and bench change is the patch eco/error_tag.patch, which make applies to
+a copy of the checkout.
+
+Change
+------
+
+- The tracker registers the tag of each beat (8 flops), since an error
+  pulse comes one cycle after its beat. The due tag stays in
+  ``second_tag_q`` and the due read's channel in ``read_word_q[5:1]`` while
+  the pulse is high. Release 1.0 keeps no channel bits of the read word,
+  because only a first beat used them there, so those 5 flops are new.
+- The register block decodes 0x018 into ``select_q[10]`` (1 flop) and
+  holds the capture: kind, tag, due tag and channel (22 flops). ``VALID`` is
+  the OR of the two tag error bits and needs no flop.
+- The read value of ``ERROR_TAG`` is ORed in behind the release 1.0 read
+  mux, which gives zero for 0x018. The patched synthesis has 36 more flops
+  and 537 more cells than release 1.0's (96,646 against 97,183 instances).
+
+Netlist additions
+-----------------
+
+The additions are written as a netlist module of their own
+(eco/rpfs_error_tag_eco.v), synthesized apart with the release's libraries
+and cell limits (eco/synth_eco.tcl). Their inputs are the QN nets of the
+release 1.0 registers that they read, the D-pin nets of ``rdata_q`` and
+``decode_error_q``, the tracker SRAM's ``rd_out[5:1]``, and the D net of
+``running_q``, which is the inverted core reset. Each changed D pin takes
+one AND-OR level: ``rdata_q[i]`` gets the old D OR the field bit AND the
+read term, and ``decode_error_q`` the old D AND NOT a read of 0x018. The
+read term includes the old enables (``decode_q`` and ``start``), so the
+old D pins' own enable muxes stay in place. No release 1.0 gate or net is
+removed, and the ``cfg_bank_lsb`` nets are not touched. The additions
+synthesize to 200 cells, 36 of them flops.
+
+ECO targets
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 60
+
+   * - Figure
+     - Bound
+     - Derivation
+   * - ``cells_moved``, ``cells_removed``
+     - 0
+     - Every release 1.0 cell is locked while the new cells are legalised,
+       and repair removes no buffer.
+   * - ``cells_added``
+     - 1,074
+     - Twice the 537 cells that the patched synthesis adds.
+   * - ``nets_rerouted``
+     - 600
+     - 200 new nets, one for each added cell. 55 release 1.0 nets that
+       gain a load, 24 D-pin nets that lose their flop, and for each of
+       the 36 flops at most one clock leaf, one scan-in net where it joins
+       a chain and one scan-enable net: 387. Each repair cell adds one net
+       and changes another, which leaves room for 106 repair cells.
+
+The ECO (flow/eco_error_tag.tcl) reads the routed release 1.0 layout
+(variant ``fix2``) and sign-off's extraction of it, places each new cell at
+the mean of the pins that it joins and legalises only the new cells. Each
+new flop joins the clock leaf net of the nearest release 1.0 flop whose
+clock comes from ``clk`` through no clock gate, which is what the patched
+synthesis gives every new flop, and the script checks that against the
+patched synthesis before routing. Each new flop goes into a scan chain
+ahead of its nearest ``clk`` flop, and takes that flop's scan enable net.
+Only nets whose pins changed lose their wires. The repair
+(flow/eco_error_tag_fix.tcl) runs on sign-off's extraction of the ECO's
+routed layout, with same-footprint swaps, new buffers and delay cells.

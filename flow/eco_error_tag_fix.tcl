@@ -1,0 +1,41 @@
+source [file join [file dirname [info script]] eco_load.tcl]
+source [file join [file dirname [info script]] eco_changed.tcl]
+
+# The ECO's routed layout on sign-off's extraction of it, before repair
+eco_freeze_trunks
+eco_record_pins
+foreach net [$block getNets] {
+  if { [$net getSigType] == "CLOCK" } {
+    set_dont_touch [get_nets [$net getName]]
+  }
+}
+utl::info FLW 1120 "ECO repair: timing after the ECO's route, before repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+remove_fillers
+global_route -start_incremental
+
+# SETUP AND HOLD
+# Release 1.0 cells keep their places and footprints: setup repair takes
+# same-footprint swaps and new buffers but removes no buffer, and hold
+# repair adds delay cells.
+repair_timing -setup -setup_margin 10 -match_cell_footprint -skip_buffer_removal -max_passes 2000 -verbose
+unset_dont_use [get_lib_cells HB4xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin 10 -setup_margin 5 -match_cell_footprint -skip_buffer_removal \
+  -max_passes 2000 -verbose
+set variant [file tail $::env(RESULTS_DIR)]
+mend_hold 10 ${variant}_hold_mend
+eco_place 1
+
+estimate_parasitics -placement
+read_extraction
+utl::info FLW 1121 "ECO repair: timing after repair, before the route"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+eco_route_changed
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
