@@ -151,6 +151,7 @@ signoff-1.0: flow-final
 	signoff run $(CONFIG) -j 12 -D variant=fix2 --record || status=1; \
 	$(MAKE) --no-print-directory own-checks FLOW_VARIANT=fix2 || status=1; \
 	$(MAKE) --no-print-directory own-check-faults || status=1; \
+	$(MAKE) --no-print-directory digest-faults || status=1; \
 	exit $$status
 
 # RELEASED LAYOUT
@@ -164,6 +165,18 @@ release-1.0-check:
 	DIGEST_DB=$(RELEASE_1_0_DB) DIGEST_OUT=$(FINAL_REPORTS)/release_1.0.digest \
 	  openroad -exit -no_init -no_splash scripts/layout_digest.tcl
 	scripts/layout_digest_check.sh $(RELEASE_1_0_DIGEST) $(FINAL_REPORTS)/release_1.0.digest
+
+# The digest check must fail on changed databases and digest files, and the
+# release check must stop on a copy of the release layout with one cell moved
+RELEASE_1_0_CHANGED := $(FLOW_ROOT)/build/layout_digest/release_moved_cell.odb
+
+digest-faults:
+	tests/layout_digest_bad_input.sh $(FLOW_RESULTS_ROOT)/base/3_place.odb $(RELEASE_1_0_DB)
+	mkdir -p $(dir $(RELEASE_1_0_CHANGED))
+	CASE_INPUT=$(RELEASE_1_0_DB) CASE_OUTPUT=$(RELEASE_1_0_CHANGED) \
+	  openroad -exit -no_init -no_splash tests/cases/digest_moved_cell.tcl
+	! $(MAKE) --no-print-directory release-1.0-check RELEASE_1_0_DB=$(RELEASE_1_0_CHANGED) \
+	  FINAL_REPORTS=$(FLOW_ROOT)/build/reports/changed
 
 # RELEASE 1.1
 # The patched RTL and bench live in a copy of the checkout, whose build
@@ -182,7 +195,7 @@ export ECO_JSON := $(ECO1_ROOT)/additions.json
 ECO1_SPEF := $(FLOW_ROOT)/build/signoff/rosefinch_pfs/parasitics
 ECO1_FIX_INPUT := $(FLOW_ROOT)/build/signoff/eco1_fix_input
 
-.PHONY: signoff-1.0 signoff-1.1 release-1.0-check eco1-tree eco1-synth eco1-additions \
+.PHONY: signoff-1.0 signoff-1.1 release-1.0-check digest-faults eco1-tree eco1-synth eco1-additions \
   flow-eco1-only flow-eco1-fix-only eco1-bench
 
 eco1-tree:
