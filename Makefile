@@ -156,9 +156,14 @@ signoff-1.0: flow-final
 
 # RELEASED LAYOUT
 # The digest of the rebuilt release 1.0 layout, part by part, against the
-# committed digest of the released one
+# committed digest of the released one. signoff/release_1.0.digest is
+# generated: release-1.0-digest writes it from the released layout.
 RELEASE_1_0_DIGEST := $(FLOW_ROOT)/signoff/release_1.0.digest
 RELEASE_1_0_DB := $(FLOW_RESULTS_ROOT)/fix2/6_final.odb
+
+release-1.0-digest:
+	DIGEST_DB=$(RELEASE_1_0_DB) DIGEST_OUT=$(RELEASE_1_0_DIGEST) \
+	  openroad -exit -no_init -no_splash scripts/layout_digest.tcl
 
 release-1.0-check:
 	mkdir -p $(FINAL_REPORTS)
@@ -195,7 +200,7 @@ export ECO_JSON := $(ECO1_ROOT)/additions.json
 ECO1_SPEF := $(FLOW_ROOT)/build/signoff/rosefinch_pfs/parasitics
 ECO1_FIX_INPUT := $(FLOW_ROOT)/build/signoff/eco1_fix_input
 
-.PHONY: signoff-1.0 signoff-1.1 release-1.0-check digest-faults eco1-tree eco1-synth eco1-additions \
+.PHONY: signoff-1.0 signoff-1.1 release-1.0-digest release-1.0-check digest-faults eco1-tree eco1-synth eco1-additions \
   flow-eco1-only flow-eco1-fix-only eco1-bench
 
 eco1-tree:
