@@ -8,6 +8,23 @@ eco_freeze_trunks
 eco_record_pins
 set db [ord::get_db]
 
+# The release 1.0 repair rounds leave the clock nets dont_touch, which also
+# bars a new pin on them or a pin taken off them
+proc join_net { iterm net } {
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  $iterm connect $net
+  $net setDoNotTouch $held
+}
+
+proc leave_net { iterm } {
+  set net [$iterm getNet]
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  $iterm disconnect
+  $net setDoNotTouch $held
+}
+
 # RELEASE 1.0 REGISTERS
 # Register instances by their RTL name, the part of the cell name ahead of
 # the synthesis suffix ($_DFF_P_ and the like), without the database's
@@ -175,7 +192,7 @@ dict for { cell data } [dict get $module cells] {
     if { ![dict exists $bit_nets $bit] } {
       dict set bit_nets $bit [odb::dbNet_create $block eco_tag_net_$bit]
     }
-    [$inst findITerm $pin] connect [dict get $bit_nets $bit]
+    join_net [$inst findITerm $pin] [dict get $bit_nets $bit]
   }
 }
 
@@ -195,8 +212,8 @@ dict for { port data } [dict get $module ports] {
     }
     set key [port_key $data $port $index]
     set pin [[dict get $outputs $key] findITerm D]
-    $pin disconnect
-    $pin connect [dict get $bit_nets $bit]
+    leave_net $pin
+    join_net $pin [dict get $bit_nets $bit]
     incr rewired
   }
 }
@@ -242,6 +259,24 @@ foreach inst $new_cells {
     utl::error FLW 1107 "ECO: [$inst getName] joins no placed cell"
   }
 }
+
+# A cell that drives a release 1.0 D pin goes next to that register: in the
+# first ECO, the mean place left 7 fF of wire between an AND-OR of the read
+# data and its flop, and the path missed setup by 55.5 ps at SS.
+set beside 0
+foreach register [dict values $outputs] {
+  set driver NULL
+  foreach iterm [[[$register findITerm D] getNet] getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+    }
+  }
+  if { [lsearch -exact $new_cells $driver] >= 0 } {
+    $driver setLocation {*}[$register getLocation]
+    incr beside
+  }
+}
+utl::info FLW 1113 "ECO: $beside new cells placed at the register whose D pin they drive"
 
 eco_place 1
 
@@ -309,7 +344,7 @@ foreach flop $new_flops {
   if { $best == {} } {
     utl::error FLW 1108 "ECO: no leaf of $wanted without a clock gate for [$flop getName]"
   }
-  [$flop findITerm CLK] connect [lindex $best 1]
+  join_net [$flop findITerm CLK] [lindex $best 1]
 }
 
 # Check against the patched synthesis before routing
@@ -344,10 +379,10 @@ foreach flop $new_flops {
   lappend taken $next
   set shift_in [$next findITerm SI]
   set previous [$shift_in getNet]
-  $shift_in disconnect
-  $shift_in connect [[$flop findITerm QN] getNet]
-  [$flop findITerm SI] connect $previous
-  [$flop findITerm SE] connect [[$next findITerm SE] getNet]
+  leave_net $shift_in
+  join_net $shift_in [[$flop findITerm QN] getNet]
+  join_net [$flop findITerm SI] $previous
+  join_net [$flop findITerm SE] [[$next findITerm SE] getNet]
   utl::info FLW 1111 "ECO: [$flop getName] shifts into [$next getName]"
 }
 

@@ -51,3 +51,7 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 33_trunk_steps,signoff,0.0109,,0.0106,,0,16354
 34_trunk_kept,detail_route,,,,,0,
 34_trunk_kept,signoff,0.0108,,0.0106,,0,16354
+35_clean_rebuild,detail_route,,,,,0,
+35_clean_rebuild,signoff,0.0108,,0.0106,,0,16354
+35_eco1_route,detail_route,,,,,0,
+35_eco1_route,signoff,-0.0555,-0.1055,-0.0155,,0,

@@ -10,24 +10,28 @@ OpenROAD-flow-scripts.
 
 ![routed layout](runs/routed.png)
 
-The design is **signed off by the `signoff` command** and **released as 1.0** (tag `v1.0`,
-section Release). Its layout (run 34, `make signoff` at commit c88e021 from the route stage on,
-in a build folder whose stages up to global routing have the same input hashes as those of run
-30, which started from an empty build folder at commit 0477fbd) is the flow routed to a GDS,
-with the clock trunks routed in sessions of their own, repaired by the scripted ECO and by two
-rounds of the ECO fix stage on sign-off's own extraction. Its recorded whole `signoff run` ends
-**SIGNOFF PASS** (28 checks passed): setup at SS +10.8 ps, hold +10.6 ps (FF), +23.3 ps (TT)
-and +33.4 ps (SS), no slew or capacitance over its limit, DRC, LVS and IR drop clean. The
-project's own manufacturability rule report passes all three rules on the same layout (run 33:
-7 clock trunk pieces off M6 and M7). All figures below come from commit c88e021's flow, which
-the release commit carries unchanged. A `make signoff` of the release commit from an empty build
-folder has not run in full: its stages up to global routing are run 30's. The tool `signoff` is
-required.
+Release 1.0 (commit 9052d74) is **signed off by the `signoff` command**. Run 35 rebuilt it
+with `make signoff` of commit bb02d7f, which carries release 1.0's flow, scripts and RTL
+unchanged, from a fresh clone with an empty build folder and an empty HOME: every database
+from synthesis to the final repair round has the checksum of another machine's clean rebuild
+of the release, but the global route's, whose bytes differ only in stored pin-access points
+that the route stage computes again (run record "Run 35"). Its whole `signoff run` ends
+**SIGNOFF PASS** (28 checks passed) with the recorded figures of `runs/signoff.csv` unchanged:
+setup at SS +10.8 ps, hold +10.6 ps (FF), +23.3 ps (TT) and +33.4 ps (SS), no slew or
+capacitance over its limit, DRC, LVS and IR drop clean. The project's own manufacturability
+rule report passes all three rules.
+
+Release 1.1 adds the read-only register `ERROR_TAG` as an ECO on release 1.0's layout
+(section Release). It is **not signed off**: its ECO has been routed on run 35's release
+layout, but its repair stage and its whole `signoff run` have not run yet. The tool `signoff`
+is required.
 
 ## Targets and results
 
-Rows marked run 34 come from the run record "Run 34" and `runs/signoff.csv` (recorded, run 34;
-layout report and rule report on the same layout).
+The table is release 1.0's. Rows marked run 34 come from the run record "Run 34" and
+`runs/signoff.csv` (recorded, run 34; layout report and rule report on the same layout); run
+35's clean rebuild recorded the same figures. Release 1.1's figures so far are in section
+Release.
 
 | target | specification | measured | from |
 |---|---|---|---|
@@ -108,29 +112,63 @@ Closed:
 
 Open:
 
-- A `make signoff` of the release commit from an empty build folder has not run in full. Run
-  34 ran from the route stage on; the stages before it are run 30's, from an empty build folder
-  at commit 0477fbd, with the same input hashes as the release commit's. A clean clone of
-  the release commit ran the flow from an empty build folder through global routing (12:23 to
-  13:38, 8 threads): its synthesized netlist equals run 34's but for the source paths in its
-  attributes, and its floorplan, placement and tree databases are byte for byte run 34's; its
-  global-route database differs in checksum, which has not been examined.
+- Release 1.1 is not signed off (section Release): its repair stage, its whole `signoff run`
+  and the own checks on its layout have not run, and no `make signoff` has run release 1.0
+  and the ECO together from an empty build folder.
 - Whether the second trunk session's M5 blocks converge on another global route is not known:
   they were needed once, for one step (run record "Run 34").
 - The design is about twice the planned 50,000 cells.
 
 ## Release
 
-Release 1.0 is the commit tagged `v1.0`. Its flow, scripts and RTL are those of commit c88e021,
-whose `make signoff` (run 34, from the route stage on) gave the figures above, SIGNOFF PASS and
-the own checks' passes, the manufacturability rule report among them; the release commit adds
-only the run record, the figures' excerpts, the layout picture and the documents that follow
-them. `signoff run signoff/rosefinch_pfs.toml -j 12 -D variant=fix2 --release --out
-build/signoff_release` on run 34's layout (11:45 to 12:03, 12 threads, with `make views`
-beside it): **SIGNOFF PASS**, 29 checks passed with the release bars, among them `record`
-(19 of 19 figures equal to `runs/signoff.csv`). What the release has not had: a `make signoff`
-from an empty build folder of this commit (its stages up to global routing are run 30's, with
-the same input hashes; section Status).
+### Release 1.0
+
+Release 1.0 is commit 9052d74. Its flow, scripts and RTL are those of commit c88e021, whose
+`make signoff` (run 34, from the route stage on) gave the figures above. `signoff run
+signoff/rosefinch_pfs.toml -j 12 -D variant=fix2 --release` on run 34's layout gave **SIGNOFF
+PASS**, 29 checks passed with the release bars, among them `record` (19 of 19 figures equal to
+`runs/signoff.csv`). Run 35 is the release's clean rebuild: `make signoff` of commit bb02d7f
+(release 1.0 and documents after it) from a fresh clone with an empty build folder and an empty
+HOME, 19:27 to 00:30 on 8 and 14 threads. Its databases have the checksums of another
+machine's clean rebuild of the release up to the last repair round (`fix2/6_final.odb`, MD5
+2620e2951ad9b4f2b049ebb219c3bd21), but the global route's, whose difference does not reach
+the routed layout. Its whole `signoff run` ends SIGNOFF PASS (28 passed) and rewrote
+`runs/signoff.csv` without a difference. `signoff/release_1.0.digest` holds the released
+layout's digest, part by part (`make release-1.0-digest`, `scripts/layout_digest.tcl`), and
+`make signoff` stops before the ECO when the rebuilt layout differs from it (`make
+release-1.0-check`; a copy with one cell moved by one site fails it).
+
+### Release 1.1
+
+Release 1.1 adds `ERROR_TAG` at APB offset 0x018, which captures the response error that sets
+`UNKNOWN_TAG` or `TAG_SEQUENCE` while both are clear (interface specification, section Error
+capture). It is made as an ECO on release 1.0's layout, as the plan's section Release 1.1
+describes: the RTL and bench change is `eco/error_tag.patch`, which make applies to a copy of
+the checkout (`build/eco1/tree`); the netlist additions (`eco/rpfs_error_tag_eco.v`) are
+synthesized apart, 200 cells of which 36 flops; `flow/eco_error_tag.tcl` adds them to the
+release layout and routes the changed nets, and `flow/eco_error_tag_fix.tcl` repairs timing on
+sign-off's extraction of the result. `signoff/rosefinch_pfs_eco1.toml` judges it from the
+patched copy, with the same locked limits, a `[frozen]` table that starts from release 1.0's
+layout, and goals on cells moved, removed and added and on nets rerouted. No commit is release
+1.1 yet. What has run, on run 35's release layout:
+
+- The patched copy's bench (12 runs, among them the new `error_tag`), coverage (lines 99.81%)
+  and mutants pass on the patched RTL, and gatesim on the ECO's netlist.
+- The ECO on run 35's release layout (run record "Run 35"): 200 cells added, 24 D pins
+  rewired, 345 nets routed again, 0 router violations, 0 trunk wires below M6. Its whole
+  `signoff run` before repair (variant `eco1`): goals pass (cells added 200 of at most 1,074,
+  nets rerouted 439 of at most 600); `frozen` passes with no cell moved or removed
+  and no change to ports, pins, pin order, outline, placement or clock tree beyond the 36 new
+  flops; `equiv`, DRC, LVS and IR pass; `slack` fails with setup -55.5 ps at SS (the read data
+  path into `rdata_q[8]`) and hold -15.5 ps at FF (scan inputs of new flops), which the repair
+  stage is for, and `record` fails, since the configuration has recorded nothing yet. The own
+  checks pass on that layout.
+- These ECO figures come from `flow/eco_error_tag.tcl` as committed with them, without its
+  later placement of each D-pin driver at its register (FLW-1113), which has run only up to
+  placement on the unrepaired `base` layout.
+- Not yet run: the repair stage (`eco1_fix`), the configuration's recorded whole run and
+  `--release` on it, `make views VIEWS_RELEASE=1.1`, and a `make signoff` of both from an
+  empty build folder. `signoff/pending` lists the ECO's slack.
 
 ## Layout of the repository
 
@@ -138,6 +176,7 @@ the same input hashes; section Status).
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file; `rtl/models/` holds the SRAM simulation models |
 | `tb/` | self-checking testbench and its transaction-level reference model |
+| `eco/` | release 1.1: the RTL and bench patch, the netlist additions and their synthesis script |
 | `model/` | Murphi models of the message protocol and of the semaphore pipeline (`make model`) |
 | `flow/` | ORFS configuration (`config.mk` to placement, `layout.mk` from the clock tree on, `route.mk` for detailed routing), floorplan, grid, rules, scan, the clock tree and the ECO stage; `flow/constraints/` the SDC by mode |
 | `scripts/`, `tests/` | the project's own checks and their bad-input tests; `tests/cases/` their inputs |
@@ -148,7 +187,7 @@ the same input hashes; section Status).
 ## Tools
 
 The build needs the installed OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with
-`read_slang`, Verilator, Icarus Verilog, KLayout, Python 3, `jq`, and the `signoff` command,
+`read_slang`, Verilator, Icarus Verilog, KLayout, Python 3, `jq`, `patch`, and the `signoff` command,
 which is the project's sign-off: only its `SIGNOFF PASS` counts as signed off. `make model`
 also needs Debian's `rumur`.
 
@@ -165,7 +204,7 @@ its log to `build/ci/`, and CI fails when any job fails.
 
 | stage | job | what it runs | threads |
 |---|---|---|---|
-| 1 | `ci-function` | `signoff run --only lock,design,bench,coverage,mutants` | 4 |
+| 1 | `ci-function` | `signoff run --only lock,design,bench,coverage,mutants`, then release 1.1's `--only lock,design,bench` on the patched copy (`make eco1-bench`) | 4 |
 | 1 | `ci-xcheck` | the four-state reset simulation and its bad input | 1 |
 | 1 | `ci-scan-faults` | the scan shift check on the broken copies of its own small netlist | 1 |
 | 1 | `ci-floorplan` | the flow from synthesis to the floorplan | 2 |
@@ -219,9 +258,12 @@ Other targets:
 
 | target | what it does |
 |---|---|
-| `make signoff` | builds the layout to GDS, extracts it with `signoff run --only parasitics`, repairs it by the ECO stage on that extraction, then by two rounds of the ECO fix stage, each on sign-off's extraction of the layout before it, runs the whole `signoff run` on the second round's layout (variant `fix2`) with `--record` (writes `runs/signoff.csv`), then the own checks and their bad inputs |
+| `make signoff` | `signoff-1.0`, then `release-1.0-check` (stops on a difference), then `signoff-1.1` |
+| `make signoff-1.0` | builds release 1.0's layout to GDS, extracts it with `signoff run --only parasitics`, repairs it by the ECO stage on that extraction, then by two rounds of the ECO fix stage, each on sign-off's extraction of the layout before it, runs the whole `signoff run` on the second round's layout (variant `fix2`) with `--record` (writes `runs/signoff.csv`), then the own checks and the bad inputs of the own checks and of the layout digest |
+| `make release-1.0-check` | the digest of `fix2/6_final.odb` against `signoff/release_1.0.digest` |
+| `make signoff-1.1` | the patched copy and its synthesis (variant `eco1_synth`), the netlist additions, the ECO on `fix2` (variant `eco1`), its extraction and repair (variant `eco1_fix`), the whole `signoff run` of `signoff/rosefinch_pfs_eco1.toml` from the patched copy with `--record`, then the own checks on the ECO's layout (reports in `build/reports/eco1`) |
 | `make own-checks` | four-state reset simulation, scan shift through every chain of the final netlist, layout report (utilization, skew, insertion delay, SLVT share) and manufacturability rule report |
-| `make views` | hand-off views in `build/views/` from the layout that the last `make signoff` judged (variant `fix2`): GDS, LEF, Liberty at the slow and fast corners, netlist, scan DEF, the sign-off run's SPEF at SS and FF, and each mode's SDC written back as plain SDC, then their check (`scripts/check_views.py`); `make views-faults` runs the check's bad inputs |
+| `make views` | hand-off views in `build/views/` from release 1.0's layout (variant `fix2`), or with `VIEWS_RELEASE=1.1` in `build/views_1.1/` from the ECO's (variant `eco1_fix`), whose LEF must then equal release 1.0's (`scripts/lef_compare.sh`): GDS, LEF, Liberty at the slow and fast corners, netlist, scan DEF, the sign-off run's SPEF at SS and FF, and each mode's SDC written back as plain SDC, then their check (`scripts/check_views.py`); `make views-faults` runs the check's bad inputs |
 | `make flow-place`, `flow-cts`, `flow-grt`, `flow-route`, `flow-final` | the flow up to each stage; a stage reruns only when the content of its inputs changes |
 | `make flow-eco` | the scripted ECO on the routed database, on sign-off's extraction in `build/signoff/eco_input`; its result is the variant `eco` (`signoff run signoff/rosefinch_pfs.toml -D variant=eco`). `make signoff` calls `flow-eco-only`, which does not re-evaluate the flow's stages |
 | `make flow-route-image` | the routed picture `runs/routed.png` and a picture of the clock nets |
