@@ -239,6 +239,9 @@ commit 5482016 with nothing else running, against an aim of 20:
 | 3 | `ci-early` | 2.0 |
 | all | | 10.5 |
 
+At commit 9812b77, with release 1.1's bench on the patched copy added to `ci-function`, the
+same run from a clean clone took 12.2 minutes, 8.7 of them in `ci-function`.
+
 `make signoff` took about 4 hours 20 minutes in run 30 on this machine from an empty build
 folder, counted without its stop (run record "Run 30"): synthesis 3 minutes, floorplan 1 and
 placement 14 on 8 threads, the tree stage 19 and global routing 47 on 8 threads, the trunk
