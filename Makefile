@@ -119,25 +119,45 @@ own-check-faults:
 	sh tests/layout_reports_bad_input.sh $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/4_cts.odb
 
 # WHOLE SIGN-OFF
-# Release 1.0 to its signed-off layout, the check of that layout against the
-# released one, then release 1.1's ECO on it. Every part runs, and any
-# failure fails, but the ECO never starts from a layout other than the
-# released one.
-signoff: flow-final
+# Release 1.0 to its signed-off layout, with release 1.1's synthesis beside
+# it; the check of that layout against the released one; then release 1.0's
+# whole sign-off run and own checks beside release 1.1's ECO on that layout.
+# The ECO never starts from a layout other than the released one. Every part
+# runs, and any failure fails (a failed synthesis of release 1.1 fails its
+# branch, which makes it again). The branches write their output to
+# build/signoff_logs, printed when both have ended; the ECO's recorded
+# figures then join runs/signoff.csv.
+SIGNOFF_LOGS := $(FLOW_ROOT)/build/signoff_logs
+
+signoff:
+	rm -rf $(SIGNOFF_LOGS)
+	mkdir -p $(SIGNOFF_LOGS)
+	$(MAKE) --no-print-directory eco1-synth eco1-additions > $(SIGNOFF_LOGS)/1.1-synth.log 2>&1 & \
+	$(MAKE) --no-print-directory signoff-1.0-layout; status=$$?; \
+	wait $$!; cat $(SIGNOFF_LOGS)/1.1-synth.log; exit $$status
+	$(MAKE) --no-print-directory release-1.0-check
 	status=0; \
-	$(MAKE) --no-print-directory signoff-1.0 || status=1; \
-	$(MAKE) --no-print-directory release-1.0-check || exit 1; \
-	$(MAKE) --no-print-directory signoff-1.1 || status=1; \
+	( $(MAKE) --no-print-directory signoff-1.0 > $(SIGNOFF_LOGS)/1.0.log 2>&1; \
+	  echo $$? > $(SIGNOFF_LOGS)/1.0.status ) & \
+	( $(MAKE) --no-print-directory signoff-1.1 > $(SIGNOFF_LOGS)/1.1.log 2>&1; \
+	  echo $$? > $(SIGNOFF_LOGS)/1.1.status ) & \
+	wait; \
+	for release in 1.0 1.1; do \
+	  echo "== release $$release"; cat $(SIGNOFF_LOGS)/$$release.log; \
+	  echo "== release $$release: exit $$(cat $(SIGNOFF_LOGS)/$$release.status)"; \
+	  test "$$(cat $(SIGNOFF_LOGS)/$$release.status)" = 0 || status=1; \
+	done; \
+	$(MAKE) --no-print-directory eco1-record || status=1; \
 	exit $$status
 
 # RELEASE 1.0
 # Builds the layout to GDS, extracts it as sign-off does, repairs it on that
 # extraction by the ECO stage, extracts the ECO's layout and repairs it
 # locally on that extraction by the ECO fix stage, extracts that layout and
-# runs the fix stage again on it, then runs the sign-off command on the
-# second round's layout and records its figures, then the own checks. The
-# extraction reads the routed layout of FLOW_VARIANT.
-signoff-1.0: flow-final
+# runs the fix stage again on it. The extraction reads the routed layout of
+# FLOW_VARIANT. signoff-1.0 then runs the sign-off command on the second
+# round's layout and records its figures, then the own checks.
+signoff-1.0-layout: flow-final
 	signoff run $(CONFIG) -j 12 --only parasitics -D variant=$(FLOW_VARIANT) --out $(FLOW_ECO_INPUT) \
 	  || test -f $(FLOW_ECO_SPEF)/SS.spef
 	$(MAKE) --no-print-directory flow-eco-only
@@ -147,6 +167,8 @@ signoff-1.0: flow-final
 	signoff run $(CONFIG) -j 12 --only parasitics -D variant=fix --out $(FLOW_FIX2_INPUT) \
 	  || test -f $(FLOW_FIX2_SPEF)/SS.spef
 	$(MAKE) --no-print-directory flow-fix2-only
+
+signoff-1.0:
 	status=0; \
 	signoff run $(CONFIG) -j 12 -D variant=fix2 --record || status=1; \
 	$(MAKE) --no-print-directory own-checks FLOW_VARIANT=fix2 || status=1; \
@@ -187,8 +209,9 @@ digest-faults:
 # The patched RTL and bench live in a copy of the checkout, whose build
 # folder is this one. The copy synthesizes the patched RTL as the variant
 # eco1_synth, the netlist additions are synthesized apart, and the ECO
-# (eco_error_tag.tcl) adds them to release 1.0's layout as the variant eco1.
-# Its repair (eco_error_tag_fix.tcl) runs on sign-off's extraction of that
+# (eco_error_tag.tcl) adds them to release 1.0's layout as the variant eco1,
+# on sign-off's extraction of that layout (extracted here, since release
+# 1.0's whole run, which extracts it too, runs beside the ECO). Its repair (eco_error_tag_fix.tcl) runs on sign-off's extraction of that
 # layout and writes the variant eco1_fix, which the ECO's configuration
 # judges from the copy.
 ECO1_ROOT := $(FLOW_ROOT)/build/eco1
@@ -197,10 +220,11 @@ ECO1_CONFIG := signoff/rosefinch_pfs_eco1.toml
 ECO1_PATCH := $(FLOW_ROOT)/eco/error_tag.patch
 export ECO_SYNTH := $(FLOW_RESULTS_ROOT)/eco1_synth/1_2_yosys.v
 export ECO_JSON := $(ECO1_ROOT)/additions.json
-ECO1_SPEF := $(FLOW_ROOT)/build/signoff/rosefinch_pfs/parasitics
+ECO1_INPUT := $(FLOW_ROOT)/build/signoff/eco1_input
+ECO1_SPEF := $(ECO1_INPUT)/parasitics
 ECO1_FIX_INPUT := $(FLOW_ROOT)/build/signoff/eco1_fix_input
 
-.PHONY: signoff-1.0 signoff-1.1 release-1.0-digest release-1.0-check digest-faults eco1-tree eco1-synth eco1-additions \
+.PHONY: signoff-1.0-layout signoff-1.0 signoff-1.1 eco1-record release-1.0-digest release-1.0-check digest-faults eco1-tree eco1-synth eco1-additions \
   flow-eco1-only flow-eco1-fix-only eco1-bench
 
 eco1-tree:
@@ -224,19 +248,32 @@ flow-eco1-only:
 flow-eco1-fix-only:
 	$(call eco_stage,eco1_fix,$(FLOW_RESULTS_ROOT)/eco1,$(ECO1_FIX_INPUT)/parasitics,eco_error_tag_fix)
 
-# The ECO's whole sign-off run records into the copy's run table, which is
-# then the checkout's
+# The ECO's whole sign-off run records into the copy's run table; its rows
+# then replace the ECO's rows of the checkout's table (eco1-record), after
+# release 1.0's run has recorded its own. The extraction of the ECO's
+# layout, on which the repair works, comes with sign-off's slack before
+# repair. The own checks on the ECO's
+# layout work in folders of their own, apart from release 1.0's.
 signoff-1.1: eco1-synth eco1-additions
+	signoff run $(CONFIG) -j 12 --only parasitics -D variant=fix2 --out $(ECO1_INPUT) \
+	  || test -f $(ECO1_SPEF)/SS.spef
 	$(MAKE) --no-print-directory flow-eco1-only
-	cd $(ECO1_TREE) && signoff run $(ECO1_CONFIG) -j 12 --only parasitics -D variant=eco1 \
+	cd $(ECO1_TREE) && signoff run $(ECO1_CONFIG) -j 12 --only parasitics,slack -D variant=eco1 \
 	  --out $(ECO1_FIX_INPUT) || test -f $(ECO1_FIX_INPUT)/parasitics/SS.spef
 	$(MAKE) --no-print-directory flow-eco1-fix-only
 	status=0; \
 	(cd $(ECO1_TREE) && signoff run $(ECO1_CONFIG) -j 12 -D variant=eco1_fix --record) || status=1; \
-	cp $(ECO1_TREE)/runs/signoff.csv $(FLOW_ROOT)/runs/signoff.csv || status=1; \
-	$(MAKE) --no-print-directory -C $(ECO1_TREE) own-checks FLOW_VARIANT=eco1_fix \
+	SCAN_SHIFT_WORK=$(FLOW_ROOT)/build/scan_shift_eco1 XCHECK_WORK=$(FLOW_ROOT)/build/xcheck_eco1 \
+	  $(MAKE) --no-print-directory -C $(ECO1_TREE) own-checks FLOW_VARIANT=eco1_fix \
 	  FINAL_REPORTS=$(FLOW_ROOT)/build/reports/eco1 || status=1; \
 	exit $$status
+
+ECO1_NAME := rosefinch_pfs_eco1
+eco1-record:
+	grep -q '^$(ECO1_NAME),' $(ECO1_TREE)/runs/signoff.csv
+	{ grep -v '^$(ECO1_NAME),' runs/signoff.csv; grep '^$(ECO1_NAME),' $(ECO1_TREE)/runs/signoff.csv; } \
+	  > build/signoff.csv.new
+	mv build/signoff.csv.new runs/signoff.csv
 
 # The ECO's bench on the patched copy, as CI runs it
 eco1-bench: eco1-tree

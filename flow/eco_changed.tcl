@@ -27,7 +27,10 @@ proc eco_route_changed { } {
   }
   pin_access
   hold_trunks
-  eco_detailed_route $::env(REPORTS_DIR)/6_eco_drc.rpt
+  # The held trunks are named, though none is routed here, so that a second
+  # attempt after DRT-1231 releases them for pin access (eco_common.tcl):
+  # the repair stage's first run crashed in that pin access with them held.
+  eco_detailed_route $::env(REPORTS_DIR)/6_eco_drc.rpt {}
   release_trunks
   eco_trunk_report held
   eco_detailed_route $::env(REPORTS_DIR)/6_eco_drc_released.rpt

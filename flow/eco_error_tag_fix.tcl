@@ -16,12 +16,18 @@ report_tns -digits 1
 
 remove_fillers
 global_route -start_incremental
+estimate_parasitics -placement
+read_extraction
 
 # SETUP AND HOLD
 # Release 1.0 cells keep their places and footprints: setup repair takes
 # same-footprint swaps and new buffers but removes no buffer, and hold
 # repair adds delay cells.
 repair_timing -setup -setup_margin 10 -match_cell_footprint -skip_buffer_removal -max_passes 2000 -verbose
+# The resizer keeps no consistent parasitics across its calls here (EST-0104
+# in the first run of this stage): estimate and read them again
+estimate_parasitics -placement
+read_extraction
 unset_dont_use [get_lib_cells HB4xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 10 -setup_margin 5 -match_cell_footprint -skip_buffer_removal \
   -max_passes 2000 -verbose
@@ -34,6 +40,8 @@ read_extraction
 utl::info FLW 1121 "ECO repair: timing after repair, before the route"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+orfs_write_db $::env(RESULTS_DIR)/6_eco_placed.odb
 
 eco_route_changed
 

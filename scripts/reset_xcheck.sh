@@ -2,7 +2,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-out=build/xcheck
+out=${XCHECK_WORK:-build/xcheck}
 mkdir -p "$out"
 fault_define=()
 if [ "${1:-}" = "--fault" ]; then
