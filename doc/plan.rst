@@ -1042,7 +1042,10 @@ ECO targets
 
 The ECO (flow/eco_error_tag.tcl) reads the routed release 1.0 layout
 (variant ``fix2``) and sign-off's extraction of it, places each new cell at
-the mean of the pins that it joins and legalises only the new cells. Each
+the mean of the pins that it joins, but each cell that drives a release 1.0
+D pin at that register, and legalises only the new cells. (Placed at the
+mean of its pins, the AND-OR ahead of ``rdata_q[8]`` stood away from its
+flop and missed setup by 55.5 ps after the route, run 35.) Each
 new flop joins the clock leaf net of the nearest release 1.0 flop whose
 clock comes from ``clk`` through no clock gate, which is what the patched
 synthesis gives every new flop, and the script checks that against the
@@ -1051,3 +1054,11 @@ ahead of its nearest ``clk`` flop, and takes that flop's scan enable net.
 Only nets whose pins changed lose their wires. The repair
 (flow/eco_error_tag_fix.tcl) runs on sign-off's extraction of the ECO's
 routed layout, with same-footprint swaps, new buffers and delay cells.
+Slew and capacitance repair comes first: with each AND-OR at its register,
+one new gate drives the read term of ``ERROR_TAG`` to 23 of them across the
+register block, and without buffers its slew at SS was 0.379 ns against
+0.32 (run 36). Setup repair keeps a margin of 10 ps and hold repair one of 10 ps, so that
+release 1.0's own paths, whose worst setup slack is 10.8 ps at SS, are left
+as they are. Every cell that keeps its width is locked while the repair's
+cells are legalised, and only the nets whose pins changed are routed
+again.

@@ -19,6 +19,16 @@ global_route -start_incremental
 estimate_parasitics -placement
 read_extraction
 
+# SLEW AND CAPACITANCE
+# Each AND-OR ahead of a release 1.0 D pin stands at its register, so the
+# read term of ERROR_TAG reaches 23 of them across the register block: on
+# the first repaired layout sign-off read 0.379 ns of slew at their inputs
+# at SS (limit 0.32). Repair buffers such nets and resizes only within a
+# footprint.
+repair_design -slew_margin 10 -cap_margin 5 -match_cell_footprint -verbose
+estimate_parasitics -placement
+read_extraction
+
 # SETUP AND HOLD
 # Release 1.0 cells keep their places and footprints: setup repair takes
 # same-footprint swaps and new buffers but removes no buffer, and hold
