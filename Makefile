@@ -136,6 +136,10 @@ signoff:
 	$(MAKE) --no-print-directory signoff-1.0-layout; status=$$?; \
 	wait $$!; cat $(SIGNOFF_LOGS)/1.1-synth.log; exit $$status
 	$(MAKE) --no-print-directory release-1.0-check
+	$(MAKE) --no-print-directory signoff-releases
+
+signoff-releases:
+	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
 	( $(MAKE) --no-print-directory signoff-1.0 > $(SIGNOFF_LOGS)/1.0.log 2>&1; \
 	  echo $$? > $(SIGNOFF_LOGS)/1.0.status ) & \
@@ -224,7 +228,7 @@ ECO1_INPUT := $(FLOW_ROOT)/build/signoff/eco1_input
 ECO1_SPEF := $(ECO1_INPUT)/parasitics
 ECO1_FIX_INPUT := $(FLOW_ROOT)/build/signoff/eco1_fix_input
 
-.PHONY: signoff-1.0-layout signoff-1.0 signoff-1.1 eco1-record release-1.0-digest release-1.0-check digest-faults eco1-tree eco1-synth eco1-additions \
+.PHONY: signoff-releases signoff-1.0-layout signoff-1.0 signoff-1.1 eco1-record release-1.0-digest release-1.0-check digest-faults eco1-tree eco1-synth eco1-additions \
   flow-eco1-only flow-eco1-fix-only eco1-bench
 
 eco1-tree:

@@ -321,7 +321,9 @@ Release 1.1 is an ECO on the release 1.0 layout (plan, section Release 1.1).
 Its outline, pins, pin order, power grid, clock tree cells and every release
 1.0 cell keep their places. The ECO adds 200 cells, 36 of them flops, in the
 APB register block and next to the tracker, and routes again only the nets
-whose pins changed. Release 1.0 has no spare cells, so the new cells take
+whose pins changed; its repair adds 3 buffers and 10 hold delay cells
+(run 36: 213 cells added, 455 nets routed again, no release 1.0 cell moved
+or removed). Release 1.0 has no spare cells, so the new cells take
 free sites where filler cells stood, and every layer changes in the regions
 that they touch. This is a limit of release 1.0: a later ECO can only be a
 metal-only change if its cells are already placed.

@@ -55,3 +55,7 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 35_clean_rebuild,signoff,0.0108,,0.0106,,0,16354
 35_eco1_route,detail_route,,,,,0,
 35_eco1_route,signoff,-0.0555,-0.1055,-0.0155,,0,
+36_eco1_route,detail_route,,,,,0,
+36_eco1_route,signoff,0.0109,,-0.0153,,,
+36_eco1_fix,detail_route,,,,,0,
+36_eco1_fix,signoff,0.0108,,0.0104,,0,16383

@@ -10,6 +10,12 @@ OpenROAD-flow-scripts.
 
 ![routed layout](runs/routed.png)
 
+Release 1.1's change, the 213 cells that its ECO added to release 1.0's layout (green, near the
+block's west end), on the cells of its repaired layout (run 36,
+`make flow-eco1-image`):
+
+![release 1.1 cells](runs/eco1_routed.png)
+
 Release 1.0 (commit 9052d74) is **signed off by the `signoff` command**. Run 35 rebuilt it
 with `make signoff` of commit bb02d7f, which carries release 1.0's flow, scripts and RTL
 unchanged, from a fresh clone with an empty build folder and an empty HOME: every database
@@ -22,40 +28,45 @@ capacitance over its limit, DRC, LVS and IR drop clean. The project's own manufa
 rule report passes all three rules.
 
 Release 1.1 adds the read-only register `ERROR_TAG` as an ECO on release 1.0's layout
-(section Release). It is **not signed off**: its ECO has been routed on run 35's release
-layout, but its repair stage and its whole `signoff run` have not run yet. The tool `signoff`
-is required.
+(section Release). Run 36 ran release 1.1's stages of `make signoff` one by one on run 35's
+rebuilt release layout, and the ECO configuration's whole `signoff run` on the repaired layout
+ends **SIGNOFF PASS** (28 checks passed): setup at SS +10.8 ps, hold +10.4 ps (FF), frozen
+ports, pins, outline, placement and clock tree, 213 cells added and 455 nets rerouted (goals
+1,074 and 600). Release 1.1 is **not released yet**: no `make signoff` has run release 1.0 and
+the ECO together from an empty build folder, which is what makes a commit release 1.1. The
+tool `signoff` is required.
 
 ## Targets and results
 
-The table is release 1.0's. Rows marked run 34 come from the run record "Run 34" and
-`runs/signoff.csv` (recorded, run 34; layout report and rule report on the same layout); run
-35's clean rebuild recorded the same figures. Release 1.1's figures so far are in section
-Release.
+The table gives release 1.1's figures from run 36 (its whole `signoff run` on the ECO's repaired
+layout, variant `eco1_fix`, recorded in `runs/signoff.csv` under `rosefinch_pfs_eco1`, and the
+own checks on that layout; run record "Run 36") beside release 1.0's from run 34 (recorded
+under `rosefinch_pfs`; run 35's clean rebuild recorded the same figures).
 
-| target | specification | measured | from |
-|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 850 MHz (1.176 ns) | met: setup +10.8 ps at SS (run 25: -17.3 ps on 14 endpoints) | run 34, `signoff run` |
-| hold | met at every corner | met: +33.4 ps (SS), +23.3 ps (TT), +10.6 ps (FF) (run 29: -1.2 ps at FF) | run 34, `signoff run` |
-| local-memory rate, all channels active | at least 990 beats per 1000 cycles | 996, with descriptor reads inside the window | bench `workload` |
-| semaphore increment to dependent read | at most 10 cycles | 9 | bench `sem_latency` |
-| issue arbiter | different channels back to back | 21 reads, 15 back-to-back pairs of different channels before the first response; no cycle lost to the arbiter | bench `arbiter` |
-| outline | fixed at RTL freeze, 56,190 to 56,215 um2 | die 502.79 x 111.78 um, 56,202.3 um2 | `signoff run` (goals) |
-| size | about 50,000 cells | 96,635 at synthesis, 88,055 logic cells without buffers and ties; 113,685 placed | run 34, `signoff run` and layout report |
-| SLVT share | at most 28% | 8.1% (9,155 of 113,685 cells) | run 34, layout report |
-| clock tree | trunk on M6 and M7, skew and insertion recorded | `clk` insertion 510.6 ps (WC) and 331.1 ps (BC) on average, spread 101.2 and 72.3 ps over 17,932 registers (run 19: 334 and 215); clock slew at TT 42.3 ps, none over 60 ps; port skew 38.6 ps (SS), 29.5 ps (TT), 31.2 ps (FF) against 58.8 ps (run 19: 95.7 ps) | run 34, layout report and `signoff run` |
-| clock trunk layers | only M6 and M7 above the leaf level | met: 0 of 12,896 pieces of the 163 trunk nets off M6 and M7 away from their pins (excerpt `runs/34_rules.txt`; run 33: 7, run 31: 57, run 30: 818) | run 34, rule report |
-| scan | 16 chains, one on `pclk`, shift checked | 15 chains of `clk` flops and one of `pclk` flops (18,020 scan flops); the shift simulation passes on the final netlist (1,260 cycles) | run 34, own checks |
-| layers | signals M1 to M7, power M8 and M9 | held | floorplan check, rule report |
-| pins | NoC south, local memory and semaphores north, APB, clocks and scan west | held | floorplan check |
-| placement padding, reserved M6 and M7 tracks | rules applied | 0 violations of 35,023 padded cells and 541,268 M6 and M7 shapes (excerpt `runs/34_rules.txt`) | run 34, rule report |
-| detailed routing | clean | 0 router violations with no iteration cap (both trunk sessions, the route, the ECO's and both fix rounds' routes); `routing` passes | run 34 |
-| LVS | clean | passes | run 34, `signoff run` |
-| DRC | no class of error beyond a stock block's | passes | run 34, `signoff run` |
-| static IR drop | at most 2% per rail | VDD 0.88% (6.2 mV), VSS 1.16% (8.1 mV) | run 34, `signoff run` |
-| data slew and capacitance | Liberty's limits | met: none over (run 25: 2 pins at 323.1 ps) | run 34, `signoff run` |
-| power on the workload | recorded | 85.9 mW (TT) | run 34, `signoff run` |
-| equivalence with the RTL | proved | `rtl` and `equiv` pass | run 34, `signoff run` |
+| target | specification | release 1.1, run 36 | release 1.0, run 34 | from |
+|---|---|---|---|---|
+| core clock at SS, 0.63 V, 100 C | 850 MHz (1.176 ns) | met: setup +10.8 ps; +10.9 ps after the ECO's route, before repair | met: setup +10.8 ps (run 25: -17.3 ps on 14 endpoints) | `signoff run` |
+| hold | met at every corner | met: +30.2 ps (SS), +20.0 ps (TT), +10.4 ps (FF); before repair -15.3 ps at FF on 7 new scan inputs | met: +33.4 ps (SS), +23.3 ps (TT), +10.6 ps (FF) (run 29: -1.2 ps at FF) | `signoff run` |
+| local-memory rate, all channels active | at least 990 beats per 1000 cycles | 996 | 996, with descriptor reads inside the window | bench `workload` |
+| semaphore increment to dependent read | at most 10 cycles | 9 | 9 | bench `sem_latency` |
+| issue arbiter | different channels back to back | bench `arbiter` passes on the patched RTL | 21 reads, 15 back-to-back pairs of different channels before the first response; no cycle lost to the arbiter | bench `arbiter` |
+| outline | fixed at RTL freeze, 56,190 to 56,215 um2 | die 502.79 x 111.78 um, 56,202.3 um2; `frozen` outline 0 changes | die 502.79 x 111.78 um, 56,202.3 um2 | `signoff run` (goals, frozen) |
+| size | about 50,000 cells | 97,172 at synthesis; 113,898 placed | 96,635 at synthesis, 88,055 logic cells without buffers and ties; 113,685 placed | `signoff run` and layout report |
+| ECO (release 1.1) | no release 1.0 cell moved or removed; cells added and nets rerouted within the plan's bounds | 0 moved, 0 removed, 213 added (at most 1,074), 455 nets rerouted (at most 600); ports, pins, pin order, outline, placement and clock tree frozen but the 36 new flops | | `signoff run` (frozen, goals) |
+| SLVT share | at most 28% | 8.0% (9,155 of 113,898 cells) | 8.1% (9,155 of 113,685 cells) | layout report |
+| clock tree | trunk on M6 and M7, skew and insertion recorded | `clk` insertion 510.8 ps (WC) and 331.2 ps (BC) on average, spread 101.3 and 71.8 ps over 17,968 registers; clock slew at TT 43.6 ps; port skew 38.8 ps (SS), 29.4 ps (TT), 30.9 ps (FF) against 58.8 ps | `clk` insertion 510.6 ps (WC) and 331.1 ps (BC) on average, spread 101.2 and 72.3 ps over 17,932 registers (run 19: 334 and 215); clock slew at TT 42.3 ps, none over 60 ps; port skew 38.6 ps (SS), 29.5 ps (TT), 31.2 ps (FF) against 58.8 ps (run 19: 95.7 ps) | layout report and `signoff run` |
+| clock trunk layers | only M6 and M7 above the leaf level | met: 0 of 12,896 pieces | met: 0 of 12,896 pieces of the 163 trunk nets off M6 and M7 away from their pins (excerpt `runs/34_rules.txt`; run 33: 7, run 31: 57, run 30: 818) | rule report |
+| scan | 16 chains, one on `pclk`, shift checked | 18,056 scan flops in the same 16 chains; the shift simulation passes on the final netlist (1,277 cycles) | 15 chains of `clk` flops and one of `pclk` flops (18,020 scan flops); the shift simulation passes on the final netlist (1,260 cycles) | own checks |
+| layers | signals M1 to M7, power M8 and M9 | held | held | floorplan check, rule report |
+| pins | NoC south, local memory and semaphores north, APB, clocks and scan west | held (`frozen` pins and pin order 0 changes) | held | floorplan check, `signoff run` |
+| placement padding, reserved M6 and M7 tracks | rules applied | 0 violations of 35,093 padded cells and 541,262 M6 and M7 shapes | 0 violations of 35,023 padded cells and 541,268 M6 and M7 shapes (excerpt `runs/34_rules.txt`) | rule report |
+| detailed routing | clean | 0 router violations (the ECO's and the repair's routes); `routing` passes | 0 router violations with no iteration cap (both trunk sessions, the route, the ECO's and both fix rounds' routes); `routing` passes | run records |
+| LVS | clean | passes | passes | `signoff run` |
+| DRC | no class of error beyond a stock block's | passes | passes | `signoff run` |
+| static IR drop | at most 2% per rail | VDD 0.88% (6.2 mV), VSS 1.16% (8.1 mV) | VDD 0.88% (6.2 mV), VSS 1.16% (8.1 mV) | `signoff run` |
+| data slew and capacitance | Liberty's limits | met: none over (worst slew 0.285 ns of 0.32 at SS); run 36's first repair left 23 pins at 0.379 ns | met: none over (run 25: 2 pins at 323.1 ps) | `signoff run` |
+| power on the workload | recorded | 86.0 mW (TT) | 85.9 mW (TT) | `signoff run` |
+| equivalence with the RTL | proved | `rtl` and `equiv` pass against the patched RTL and its synthesis | `rtl` and `equiv` pass | `signoff run` |
 
 ## Status
 
@@ -112,9 +123,9 @@ Closed:
 
 Open:
 
-- Release 1.1 is not signed off (section Release): its repair stage, its whole `signoff run`
-  and the own checks on its layout have not run, and no `make signoff` has run release 1.0
-  and the ECO together from an empty build folder.
+- Release 1.1 is signed off on run 36's layout but not released (section Release): no `make
+  signoff` has run release 1.0 and the ECO together from an empty build folder (about 6 hours
+  10 minutes), and the parallel form of `make signoff` has not run end to end.
 - Whether the second trunk session's M5 blocks converge on another global route is not known:
   they were needed once, for one step (run record "Run 34").
 - The design is about twice the planned 50,000 cells.
@@ -146,29 +157,38 @@ capture). It is made as an ECO on release 1.0's layout, as the plan's section Re
 describes: the RTL and bench change is `eco/error_tag.patch`, which make applies to a copy of
 the checkout (`build/eco1/tree`); the netlist additions (`eco/rpfs_error_tag_eco.v`) are
 synthesized apart, 200 cells of which 36 flops; `flow/eco_error_tag.tcl` adds them to the
-release layout and routes the changed nets, and `flow/eco_error_tag_fix.tcl` repairs timing on
-sign-off's extraction of the result. `signoff/rosefinch_pfs_eco1.toml` judges it from the
-patched copy, with the same locked limits, a `[frozen]` table that starts from release 1.0's
-layout, and goals on cells moved, removed and added and on nets rerouted. No commit is release
-1.1 yet. What has run, on run 35's release layout:
+release layout and routes the changed nets, and `flow/eco_error_tag_fix.tcl` repairs slew,
+setup and hold on sign-off's extraction of the result. `signoff/rosefinch_pfs_eco1.toml`
+judges it from the patched copy, with the same locked limits, a `[frozen]` table that starts
+from release 1.0's layout, and goals on cells moved, removed and added and on nets rerouted.
 
-- The patched copy's bench (12 runs, among them the new `error_tag`), coverage (lines 99.81%)
-  and mutants pass on the patched RTL, and gatesim on the ECO's netlist.
-- The ECO on run 35's release layout (run record "Run 35"): 200 cells added, 24 D pins
-  rewired, 345 nets routed again, 0 router violations, 0 trunk wires below M6. Its whole
-  `signoff run` before repair (variant `eco1`): goals pass (cells added 200 of at most 1,074,
-  nets rerouted 439 of at most 600); `frozen` passes with no cell moved or removed
-  and no change to ports, pins, pin order, outline, placement or clock tree beyond the 36 new
-  flops; `equiv`, DRC, LVS and IR pass; `slack` fails with setup -55.5 ps at SS (the read data
-  path into `rdata_q[8]`) and hold -15.5 ps at FF (scan inputs of new flops), which the repair
-  stage is for, and `record` fails, since the configuration has recorded nothing yet. The own
-  checks pass on that layout.
-- These ECO figures come from `flow/eco_error_tag.tcl` as committed with them, without its
-  later placement of each D-pin driver at its register (FLW-1113), which has run only up to
-  placement on the unrepaired `base` layout.
-- Not yet run: the repair stage (`eco1_fix`), the configuration's recorded whole run and
-  `--release` on it, `make views VIEWS_RELEASE=1.1`, and a `make signoff` of both from an
-  empty build folder. `signoff/pending` lists the ECO's slack.
+No commit is release 1.1 yet. Run 36 (run record "Run 36") ran release 1.1's stages of `make
+signoff` one by one on run 35's rebuilt release layout (`fix2`, the released checksum): the
+ECO at commit 84f8070, the repair at commit 26bc32b, whose scripts are those of this commit.
+
+- The ECO: 200 cells added, each D-pin driver at its register, 24 D pins rewired, 345 nets
+  routed again to 0 router violations, 0 trunk wires below M6. Sign-off's slack after the
+  ECO's route and before repair: setup +10.854 ps at SS (release 1.0's own worst path), hold
+  -15.3 ps at FF on 7 scan inputs of new flops.
+- The repair: 3 buffers on the read term of `ERROR_TAG`, whose 23 AND-OR loads missed the slew
+  limit at 0.379 ns in the run without them, and 10 hold delay cells; 24 nets routed again to
+  0 violations.
+- The ECO configuration's whole `signoff run` on the repaired layout (variant `eco1_fix`,
+  `--record`): **SIGNOFF PASS**, 28 passed. Setup +10.8 ps at SS, hold +10.4 ps (FF), +20.0
+  ps (TT), +30.2 ps (SS); `frozen` 0 changes to ports, pins, pin order, outline, placement and
+  clock tree but the 36 new flops; goals: cells moved 0, removed 0, added 213 (at most 1,074),
+  nets rerouted 455 (at most 600); `equiv` against the patched synthesis and `rtl` against the
+  patched RTL, bench (12 runs, among them `error_tag`), coverage, mutants and gatesim on the
+  ECO's netlist, DRC, LVS, IR drop and electrical pass. Its 17 figures are in
+  `runs/signoff.csv` under `rosefinch_pfs_eco1`.
+- `signoff run signoff/rosefinch_pfs_eco1.toml -j 12 -D variant=eco1_fix --release` on that
+  layout (own output folder): **SIGNOFF PASS**, 29 checks passed with the release bars,
+  among them `record` (19 of 19 figures equal to `runs/signoff.csv`).
+- The own checks on that layout pass: four-state reset, scan shift through all 16 chains
+  (18,056 scan flops), layout report and rule report (excerpt `runs/36_rules.txt`).
+- `make views VIEWS_RELEASE=1.1`: the views check passes on release 1.1's views, and their LEF
+  equals release 1.0's in size, 896 pins and 2,425 obstruction lines (excerpt
+  `runs/36_views_check.txt`).
 
 ## Layout of the repository
 
@@ -255,19 +275,27 @@ threads; run record "Run 31"). Run 33, from the route stage on, took 3 hours 26 
 and 33"). Run 34, from the route stage on, took 2 hours 36 minutes (09:05 to 11:41; two
 trunk sessions and the route 30 minutes on 14 threads, with a 4-thread probe beside them for
 its first 23 minutes). Probes of 4 to 6 threads, and in run 33 another whole run, ran beside
-them.
+them. Run 35 built release 1.0's layout from an empty build folder in 4 hours 21 minutes
+(19:27 to 23:48), and its whole `signoff run` and own checks took about 40 more. Release 1.1's
+stages took about 1 hour 40 minutes in run 36 (extraction 7 minutes, ECO 30, extraction and
+slack 8, repair 32 with one DRT-1231 retry, whole `signoff run` 28 with the own checks beside
+it), so `make signoff`, which runs them beside release 1.0's whole run, needs about 6 hours 10
+minutes from an empty build folder; it has not run in that form.
 
 Other targets:
 
 | target | what it does |
 |---|---|
-| `make signoff` | `signoff-1.0`, then `release-1.0-check` (stops on a difference), then `signoff-1.1` |
-| `make signoff-1.0` | builds release 1.0's layout to GDS, extracts it with `signoff run --only parasitics`, repairs it by the ECO stage on that extraction, then by two rounds of the ECO fix stage, each on sign-off's extraction of the layout before it, runs the whole `signoff run` on the second round's layout (variant `fix2`) with `--record` (writes `runs/signoff.csv`), then the own checks and the bad inputs of the own checks and of the layout digest |
+| `make signoff` | `signoff-1.0-layout` with release 1.1's synthesis beside it, then `release-1.0-check` (stops on a difference), then `signoff-1.0` and `signoff-1.1` side by side (their output goes to `build/signoff_logs` and is printed when both have ended), then `eco1-record`; any failure fails it |
+| `make signoff-1.0-layout` | builds release 1.0's layout to GDS, extracts it with `signoff run --only parasitics`, repairs it by the ECO stage on that extraction, then by two rounds of the ECO fix stage, each on sign-off's extraction of the layout before it (variant `fix2`) |
+| `make signoff-1.0` | the whole `signoff run` on `fix2` with `--record` (writes release 1.0's rows of `runs/signoff.csv`), then the own checks and the bad inputs of the own checks and of the layout digest |
 | `make release-1.0-check` | the digest of `fix2/6_final.odb` against `signoff/release_1.0.digest` |
-| `make signoff-1.1` | the patched copy and its synthesis (variant `eco1_synth`), the netlist additions, the ECO on `fix2` (variant `eco1`), its extraction and repair (variant `eco1_fix`), the whole `signoff run` of `signoff/rosefinch_pfs_eco1.toml` from the patched copy with `--record`, then the own checks on the ECO's layout (reports in `build/reports/eco1`) |
+| `make signoff-1.1` | the patched copy and its synthesis (variant `eco1_synth`), the netlist additions, sign-off's extraction of `fix2`, the ECO on `fix2` (variant `eco1`), sign-off's extraction and slack of that layout (before repair), the repair (variant `eco1_fix`), the whole `signoff run` of `signoff/rosefinch_pfs_eco1.toml` from the patched copy with `--record`, then the own checks on the ECO's layout (reports in `build/reports/eco1`) |
+| `make eco1-record` | release 1.1's recorded rows from the patched copy's `runs/signoff.csv` into the checkout's |
 | `make own-checks` | four-state reset simulation, scan shift through every chain of the final netlist, layout report (utilization, skew, insertion delay, SLVT share) and manufacturability rule report |
 | `make views` | hand-off views in `build/views/` from release 1.0's layout (variant `fix2`), or with `VIEWS_RELEASE=1.1` in `build/views_1.1/` from the ECO's (variant `eco1_fix`), whose LEF must then equal release 1.0's (`scripts/lef_compare.sh`): GDS, LEF, Liberty at the slow and fast corners, netlist, scan DEF, the sign-off run's SPEF at SS and FF, and each mode's SDC written back as plain SDC, then their check (`scripts/check_views.py`); `make views-faults` runs the check's bad inputs |
 | `make flow-place`, `flow-cts`, `flow-grt`, `flow-route`, `flow-final` | the flow up to each stage; a stage reruns only when the content of its inputs changes |
 | `make flow-eco` | the scripted ECO on the routed database, on sign-off's extraction in `build/signoff/eco_input`; its result is the variant `eco` (`signoff run signoff/rosefinch_pfs.toml -D variant=eco`). `make signoff` calls `flow-eco-only`, which does not re-evaluate the flow's stages |
 | `make flow-route-image` | the routed picture `runs/routed.png` and a picture of the clock nets |
+| `make flow-eco1-image` | the picture `runs/eco1_routed.png` of release 1.1's layout, with the cells that are not in release 1.0's layout highlighted |
 | `make model`, `make channel-count`, `make coverage`, `make mutants` | Murphi models, the channel-count script, and two sign-off checks alone |
