@@ -120,11 +120,15 @@ own-check-faults:
 
 # WHOLE SIGN-OFF
 # Release 1.0 to its signed-off layout, with release 1.1's synthesis beside
-# it; the check of that layout against the released one; then release 1.0's
-# whole sign-off run and own checks beside release 1.1's ECO on that layout.
-# The ECO never starts from a layout other than the released one. Every part
-# runs, and any failure fails (a failed synthesis of release 1.1 fails its
-# branch, which makes it again). The branches write their output to
+# it; the check of that layout against the released one; release 1.0's
+# whole sign-off run, whose extraction is the ECO's input; then release
+# 1.0's own checks beside release 1.1's ECO, repair, whole run and own
+# checks. The two whole runs and the ECO's routes each take about 20 GB, so
+# release 1.0's whole run does not run beside the ECO: beside the ECO's
+# route it took the machine to 42 of its 47 GB (run 36). The ECO never
+# starts from a layout other than the released one. Every part runs, and
+# any failure fails (a failed synthesis of release 1.1 fails its branch,
+# which makes it again). The branches write their output to
 # build/signoff_logs, printed when both have ended; the ECO's recorded
 # figures then join runs/signoff.csv.
 SIGNOFF_LOGS := $(FLOW_ROOT)/build/signoff_logs
@@ -136,12 +140,15 @@ signoff:
 	$(MAKE) --no-print-directory signoff-1.0-layout; status=$$?; \
 	wait $$!; cat $(SIGNOFF_LOGS)/1.1-synth.log; exit $$status
 	$(MAKE) --no-print-directory release-1.0-check
-	$(MAKE) --no-print-directory signoff-releases
+	status=0; \
+	$(MAKE) --no-print-directory signoff-1.0-run || status=1; \
+	$(MAKE) --no-print-directory signoff-releases || status=1; \
+	exit $$status
 
 signoff-releases:
 	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
-	( $(MAKE) --no-print-directory signoff-1.0 > $(SIGNOFF_LOGS)/1.0.log 2>&1; \
+	( $(MAKE) --no-print-directory signoff-1.0-checks > $(SIGNOFF_LOGS)/1.0.log 2>&1; \
 	  echo $$? > $(SIGNOFF_LOGS)/1.0.status ) & \
 	( $(MAKE) --no-print-directory signoff-1.1 > $(SIGNOFF_LOGS)/1.1.log 2>&1; \
 	  echo $$? > $(SIGNOFF_LOGS)/1.1.status ) & \
@@ -159,8 +166,9 @@ signoff-releases:
 # extraction by the ECO stage, extracts the ECO's layout and repairs it
 # locally on that extraction by the ECO fix stage, extracts that layout and
 # runs the fix stage again on it. The extraction reads the routed layout of
-# FLOW_VARIANT. signoff-1.0 then runs the sign-off command on the second
-# round's layout and records its figures, then the own checks.
+# FLOW_VARIANT. signoff-1.0-run then runs the sign-off command on the second
+# round's layout and records its figures, and signoff-1.0-checks runs the
+# own checks and their bad inputs; signoff-1.0 runs both.
 signoff-1.0-layout: flow-final
 	signoff run $(CONFIG) -j 12 --only parasitics -D variant=$(FLOW_VARIANT) --out $(FLOW_ECO_INPUT) \
 	  || test -f $(FLOW_ECO_SPEF)/SS.spef
@@ -172,12 +180,20 @@ signoff-1.0-layout: flow-final
 	  || test -f $(FLOW_FIX2_SPEF)/SS.spef
 	$(MAKE) --no-print-directory flow-fix2-only
 
-signoff-1.0:
+signoff-1.0-run:
+	signoff run $(CONFIG) -j 12 -D variant=fix2 --record
+
+signoff-1.0-checks:
 	status=0; \
-	signoff run $(CONFIG) -j 12 -D variant=fix2 --record || status=1; \
 	$(MAKE) --no-print-directory own-checks FLOW_VARIANT=fix2 || status=1; \
 	$(MAKE) --no-print-directory own-check-faults || status=1; \
 	$(MAKE) --no-print-directory digest-faults || status=1; \
+	exit $$status
+
+signoff-1.0:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-1.0-run || status=1; \
+	$(MAKE) --no-print-directory signoff-1.0-checks || status=1; \
 	exit $$status
 
 # RELEASED LAYOUT
@@ -214,8 +230,8 @@ digest-faults:
 # folder is this one. The copy synthesizes the patched RTL as the variant
 # eco1_synth, the netlist additions are synthesized apart, and the ECO
 # (eco_error_tag.tcl) adds them to release 1.0's layout as the variant eco1,
-# on sign-off's extraction of that layout (extracted here, since release
-# 1.0's whole run, which extracts it too, runs beside the ECO). Its repair (eco_error_tag_fix.tcl) runs on sign-off's extraction of that
+# on the extraction of that layout that release 1.0's whole run writes. Its
+# repair (eco_error_tag_fix.tcl) runs on sign-off's extraction of the ECO's
 # layout and writes the variant eco1_fix, which the ECO's configuration
 # judges from the copy.
 ECO1_ROOT := $(FLOW_ROOT)/build/eco1
@@ -224,11 +240,10 @@ ECO1_CONFIG := signoff/rosefinch_pfs_eco1.toml
 ECO1_PATCH := $(FLOW_ROOT)/eco/error_tag.patch
 export ECO_SYNTH := $(FLOW_RESULTS_ROOT)/eco1_synth/1_2_yosys.v
 export ECO_JSON := $(ECO1_ROOT)/additions.json
-ECO1_INPUT := $(FLOW_ROOT)/build/signoff/eco1_input
-ECO1_SPEF := $(ECO1_INPUT)/parasitics
+ECO1_SPEF := $(FLOW_ROOT)/build/signoff/rosefinch_pfs/parasitics
 ECO1_FIX_INPUT := $(FLOW_ROOT)/build/signoff/eco1_fix_input
 
-.PHONY: signoff-releases signoff-1.0-layout signoff-1.0 signoff-1.1 eco1-record release-1.0-digest release-1.0-check digest-faults eco1-tree eco1-synth eco1-additions \
+.PHONY: signoff-releases signoff-1.0-layout signoff-1.0-run signoff-1.0-checks signoff-1.0 signoff-1.1 eco1-record release-1.0-digest release-1.0-check digest-faults eco1-tree eco1-synth eco1-additions \
   flow-eco1-only flow-eco1-fix-only eco1-bench
 
 eco1-tree:
@@ -256,20 +271,23 @@ flow-eco1-fix-only:
 # then replace the ECO's rows of the checkout's table (eco1-record), after
 # release 1.0's run has recorded its own. The extraction of the ECO's
 # layout, on which the repair works, comes with sign-off's slack before
-# repair. The own checks on the ECO's
-# layout work in folders of their own, apart from release 1.0's.
+# repair. The own checks on the ECO's layout run beside its whole run (run
+# 36: 26 GB together), in folders of their own, apart from release 1.0's,
+# and their output is printed after it.
 signoff-1.1: eco1-synth eco1-additions
-	signoff run $(CONFIG) -j 12 --only parasitics -D variant=fix2 --out $(ECO1_INPUT) \
-	  || test -f $(ECO1_SPEF)/SS.spef
 	$(MAKE) --no-print-directory flow-eco1-only
 	cd $(ECO1_TREE) && signoff run $(ECO1_CONFIG) -j 12 --only parasitics,slack -D variant=eco1 \
 	  --out $(ECO1_FIX_INPUT) || test -f $(ECO1_FIX_INPUT)/parasitics/SS.spef
 	$(MAKE) --no-print-directory flow-eco1-fix-only
+	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
-	(cd $(ECO1_TREE) && signoff run $(ECO1_CONFIG) -j 12 -D variant=eco1_fix --record) || status=1; \
-	SCAN_SHIFT_WORK=$(FLOW_ROOT)/build/scan_shift_eco1 XCHECK_WORK=$(FLOW_ROOT)/build/xcheck_eco1 \
+	( SCAN_SHIFT_WORK=$(FLOW_ROOT)/build/scan_shift_eco1 XCHECK_WORK=$(FLOW_ROOT)/build/xcheck_eco1 \
 	  $(MAKE) --no-print-directory -C $(ECO1_TREE) own-checks FLOW_VARIANT=eco1_fix \
-	  FINAL_REPORTS=$(FLOW_ROOT)/build/reports/eco1 || status=1; \
+	  FINAL_REPORTS=$(FLOW_ROOT)/build/reports/eco1 > $(SIGNOFF_LOGS)/1.1-own.log 2>&1; \
+	  echo $$? > $(SIGNOFF_LOGS)/1.1-own.status ) & \
+	(cd $(ECO1_TREE) && signoff run $(ECO1_CONFIG) -j 12 -D variant=eco1_fix --record) || status=1; \
+	wait; cat $(SIGNOFF_LOGS)/1.1-own.log; \
+	test "$$(cat $(SIGNOFF_LOGS)/1.1-own.status)" = 0 || status=1; \
 	exit $$status
 
 ECO1_NAME := rosefinch_pfs_eco1

@@ -233,8 +233,7 @@ Not run, or open
   folder. Run 36 ran release 1.1's stages by hand on a copy of run 35's
   ``fix2`` database, and release 1.0's whole run and own checks on that
   layout come from run 35. At run 36's stage times, ``make signoff``
-  needs about 6 hours 10 minutes with release 1.0's whole run beside
-  release 1.1's stages.
+  needs about 6 hours 30 minutes (section Side by side).
 - Why ``u_tracker.skid_flit_q[1]/SE`` has no access point in the repair's
   route, though the ECO's route passed it: the retry routes its net again
   each time, at about 4 minutes' cost.
@@ -243,3 +242,31 @@ Not run, or open
 - The ECO configuration compares no lock from the patched copy (N/A: no
   lock folder beside it); it includes the same locked limits file, which
   release 1.0's run compares.
+
+Side by side
+------------
+
+``make signoff`` first ran release 1.0's whole run and own checks beside
+release 1.1's stages, to save about 40 minutes. Run 36 tried that part on
+the same layouts (``make signoff-releases`` of that form, 04:37 on, with
+release 1.0's whole run started again by hand at 04:47, since its first
+start found files in its output folder that it had not written):
+
+- With the ECO's route and release 1.0's whole run side by side, the
+  machine's used memory reached 42.2 GB of 47 GB, and a watchdog stopped
+  the whole run at 05:03, with 2.35 GB available. Processes of the stopped
+  run went on and took the machine to 46.9 GB at 05:10; they ended by
+  05:14. ``make signoff`` therefore runs release 1.0's whole run first,
+  alone, and only release 1.0's own checks beside release 1.1's stages;
+  the ECO reads the whole run's extraction, as in run 35.
+- Sign-off's extraction of the three corners alone took 20 to 33 GB.
+- The ECO repeated itself: ``eco1/6_final.odb`` has the MD5
+  dcb77ecad4a9a5365ebfe4cd0dd2976d in both runs, and sign-off's slack
+  before repair is the same (+10.854 ps, -15.336 ps).
+- The bad inputs of the layout digest failed on the released layout: the
+  re-encoded case could not disconnect pins of dont_touch nets (ODB-0372),
+  since the repair rounds leave the clock nets dont_touch; on the placed
+  database, where the test was first run, there are none. The case now
+  lifts the flags for the disconnection and sets them again, and ``make
+  digest-faults`` passes on ``fix2`` (routed case re-encoded and accepted,
+  lost wire rejected, the release check stopping on a moved cell).

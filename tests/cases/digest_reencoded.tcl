@@ -3,18 +3,25 @@
 # wire is written again as single segments and vias, last first. A wire with
 # patches, junctions, shorts, virtual pieces or a rule is kept as it is,
 # because its patches cannot be read from Tcl.
+# The release layout's repair rounds leave nets and cells dont_touch, which
+# bars a disconnection (ODB-0372): the flags are lifted for it and set again.
 read_db $::env(CASE_INPUT)
 set block [ord::get_db_block]
 set pins 0
 foreach net [$block getNets] {
   set iterms [$net getITerms]
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
   foreach iterm $iterms {
+    set inst [$iterm getInst]
+    set inst_held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
     $iterm disconnect
-  }
-  foreach iterm $iterms {
     $iterm connect $net
+    $inst setDoNotTouch $inst_held
     incr pins
   }
+  $net setDoNotTouch $held
 }
 
 set decoder [odb::dbWireDecoder]

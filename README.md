@@ -125,7 +125,7 @@ Open:
 
 - Release 1.1 is signed off on run 36's layout but not released (section Release): no `make
   signoff` has run release 1.0 and the ECO together from an empty build folder (about 6 hours
-  10 minutes), and the parallel form of `make signoff` has not run end to end.
+  30 minutes), and its present form has not run end to end.
 - Whether the second trunk session's M5 blocks converge on another global route is not known:
   they were needed once, for one step (run record "Run 34").
 - The design is about twice the planned 50,000 cells.
@@ -279,18 +279,21 @@ them. Run 35 built release 1.0's layout from an empty build folder in 4 hours 21
 (19:27 to 23:48), and its whole `signoff run` and own checks took about 40 more. Release 1.1's
 stages took about 1 hour 40 minutes in run 36 (extraction 7 minutes, ECO 30, extraction and
 slack 8, repair 32 with one DRT-1231 retry, whole `signoff run` 28 with the own checks beside
-it), so `make signoff`, which runs them beside release 1.0's whole run, needs about 6 hours 10
-minutes from an empty build folder; it has not run in that form.
+it). Release 1.0's whole run beside release 1.1's ECO took the machine to 42 of its 47 GB, so
+`make signoff` runs release 1.0's whole run first and only its own checks beside release
+1.1's stages, whose ECO then reads that run's extraction: about 6 hours 30 minutes from an
+empty build folder. It has not run in that form.
 
 Other targets:
 
 | target | what it does |
 |---|---|
-| `make signoff` | `signoff-1.0-layout` with release 1.1's synthesis beside it, then `release-1.0-check` (stops on a difference), then `signoff-1.0` and `signoff-1.1` side by side (their output goes to `build/signoff_logs` and is printed when both have ended), then `eco1-record`; any failure fails it |
+| `make signoff` | `signoff-1.0-layout` with release 1.1's synthesis beside it, then `release-1.0-check` (stops on a difference), then `signoff-1.0-run`, then `signoff-releases`: `signoff-1.0-checks` and `signoff-1.1` side by side (their output goes to `build/signoff_logs` and is printed when both have ended), then `eco1-record`; any failure fails it |
 | `make signoff-1.0-layout` | builds release 1.0's layout to GDS, extracts it with `signoff run --only parasitics`, repairs it by the ECO stage on that extraction, then by two rounds of the ECO fix stage, each on sign-off's extraction of the layout before it (variant `fix2`) |
-| `make signoff-1.0` | the whole `signoff run` on `fix2` with `--record` (writes release 1.0's rows of `runs/signoff.csv`), then the own checks and the bad inputs of the own checks and of the layout digest |
+| `make signoff-1.0-run` | the whole `signoff run` on `fix2` with `--record` (writes release 1.0's rows of `runs/signoff.csv`, and the extraction that release 1.1's ECO reads) |
+| `make signoff-1.0-checks` | the own checks on `fix2` and the bad inputs of the own checks and of the layout digest; `make signoff-1.0` runs `signoff-1.0-run` and this |
 | `make release-1.0-check` | the digest of `fix2/6_final.odb` against `signoff/release_1.0.digest` |
-| `make signoff-1.1` | the patched copy and its synthesis (variant `eco1_synth`), the netlist additions, sign-off's extraction of `fix2`, the ECO on `fix2` (variant `eco1`), sign-off's extraction and slack of that layout (before repair), the repair (variant `eco1_fix`), the whole `signoff run` of `signoff/rosefinch_pfs_eco1.toml` from the patched copy with `--record`, then the own checks on the ECO's layout (reports in `build/reports/eco1`) |
+| `make signoff-1.1` | after `signoff-1.0-run`: the patched copy and its synthesis (variant `eco1_synth`), the netlist additions, the ECO on `fix2` (variant `eco1`), sign-off's extraction and slack of that layout (before repair), the repair (variant `eco1_fix`), the whole `signoff run` of `signoff/rosefinch_pfs_eco1.toml` from the patched copy with `--record` and beside it the own checks on the ECO's layout (reports in `build/reports/eco1`) |
 | `make eco1-record` | release 1.1's recorded rows from the patched copy's `runs/signoff.csv` into the checkout's |
 | `make own-checks` | four-state reset simulation, scan shift through every chain of the final netlist, layout report (utilization, skew, insertion delay, SLVT share) and manufacturability rule report |
 | `make views` | hand-off views in `build/views/` from release 1.0's layout (variant `fix2`), or with `VIEWS_RELEASE=1.1` in `build/views_1.1/` from the ECO's (variant `eco1_fix`), whose LEF must then equal release 1.0's (`scripts/lef_compare.sh`): GDS, LEF, Liberty at the slow and fast corners, netlist, scan DEF, the sign-off run's SPEF at SS and FF, and each mode's SDC written back as plain SDC, then their check (`scripts/check_views.py`); `make views-faults` runs the check's bad inputs |
