@@ -260,9 +260,17 @@ start found files in its output folder that it had not written):
   alone, and only release 1.0's own checks beside release 1.1's stages;
   the ECO reads the whole run's extraction, as in run 35.
 - Sign-off's extraction of the three corners alone took 20 to 33 GB.
-- The ECO repeated itself: ``eco1/6_final.odb`` has the MD5
-  dcb77ecad4a9a5365ebfe4cd0dd2976d in both runs, and sign-off's slack
-  before repair is the same (+10.854 ps, -15.336 ps).
+- Release 1.1's stages by make (``signoff-1.1`` as it then stood, with an
+  extraction of ``fix2`` of its own, 04:37 to 06:31) repeated themselves:
+  ``eco1/6_final.odb`` has the MD5 dcb77ecad4a9a5365ebfe4cd0dd2976d and
+  ``eco1_fix/6_final.odb`` 87c046200435d1c5f8e967703e6487ff in both runs,
+  sign-off's slack before repair is the same (+10.854 ps, -15.336 ps),
+  the repair took the DRT-1231 retry again, the whole run ended SIGNOFF
+  PASS, 28 passed, and ``make eco1-record`` left ``runs/signoff.csv``
+  unchanged. The own checks on the ECO's layout passed again. The branch
+  of release 1.0 failed, as expected of a test: its whole run refused its
+  output folder (files copied there by hand for ``make views``), and the
+  digest's bad inputs failed as below.
 - The bad inputs of the layout digest failed on the released layout: the
   re-encoded case could not disconnect pins of dont_touch nets (ODB-0372),
   since the repair rounds leave the clock nets dont_touch; on the placed

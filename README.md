@@ -32,7 +32,8 @@ Release 1.1 adds the read-only register `ERROR_TAG` as an ECO on release 1.0's l
 rebuilt release layout, and the ECO configuration's whole `signoff run` on the repaired layout
 ends **SIGNOFF PASS** (28 checks passed): setup at SS +10.8 ps, hold +10.4 ps (FF), frozen
 ports, pins, outline, placement and clock tree, 213 cells added and 455 nets rerouted (goals
-1,074 and 600). Release 1.1 is **not released yet**: no `make signoff` has run release 1.0 and
+1,074 and 600); `signoff run --release` on it also ends SIGNOFF PASS (29 passed, `record` 19 of
+19). Release 1.1 is **not released yet**: no `make signoff` has run release 1.0 and
 the ECO together from an empty build folder, which is what makes a commit release 1.1. The
 tool `signoff` is required.
 
