@@ -53,10 +53,11 @@ Read latency
   Every response, both of its beats, must therefore reach the block within
   2048 cycles of its request transfer. A later one can be taken for the data
   of a new read that reuses its tag.
-- The local-memory rate of one beat per cycle is specified for round trips
-  of up to 400 cycles. Beyond the 464 to 512 cycles that the reorder slots
-  cover, depending on the channel count, the rate falls in proportion to the
-  round trip.
+- The local-memory rate of one beat per cycle is specified for responses
+  that are ready at the router within 400 cycles of their request transfer,
+  not counting the wait for the response link. Beyond the 464 to 512 cycles
+  that the reorder slots cover, depending on the channel count, the rate
+  falls in proportion to the round trip.
 
 
 Port timing
@@ -114,6 +115,7 @@ Clocks
 
 - ``clk`` (850 MHz) and ``pclk`` (100 MHz) are asynchronous. No phase relation
   between them is needed, and the block synchronizes every crossing itself.
+  ``pclk`` may stop between APB accesses.
 - The clock trees are inside the block. The Liberty model gives the insertion
   delay from each clock pin, which the chip's clock tree balances against.
   On the run 34 layout (signed off) the registers' late clock arrivals

@@ -360,8 +360,10 @@ Counters are 16 bits wide and reset to zero. The operations are:
 Handshake and timing:
 
 - ``sem_req_ready[p]`` is high while the port's two-entry request buffer has a
-  free entry. It comes from a register and does not look at ``sem_req_valid``.
-  The block puts no rule on ``sem_req_valid`` while ready is low.
+  free entry. An entry frees in the cycle in which its operation is applied,
+  and ``sem_req_ready`` shows it in the next cycle. It comes from a register
+  and does not look at ``sem_req_valid``. The block puts no rule on
+  ``sem_req_valid`` while ready is low.
 - An operation transferred in cycle 0 is applied in cycle 1 at the earliest.
   Its response is on ``sem_rsp_*`` in the cycle after the operation is
   applied, so in cycle 2 at the earliest. Without other sources on the same
@@ -377,11 +379,12 @@ Handshake and timing:
 
 Besides the ports, a counter has two internal sources:
 
-- **Signal.** A descriptor's signal adds one, saturating, to its counter. It is
-  applied no earlier than the cycle after the local-memory transfer of the
-  descriptor's last beat. Up to four signals wait in a queue. While the queue
-  is full, the block holds back any beat that carries a signal, which is seen
-  as ``lmem_wr_valid`` low.
+- **Signal.** A descriptor's signal adds one, saturating, to its counter. It
+  enters the signal queue in the cycle of the local-memory transfer of the
+  descriptor's last beat and is applied no earlier than the cycle after that
+  transfer. Up to four signals wait in the queue. While the queue is full,
+  the block holds back any beat that carries a signal, which is seen as
+  ``lmem_wr_valid`` low.
 - **Consume.** A channel whose head descriptor waits on counter w takes one
   count of w as an internal TRY_SUB of 1. A consume that finds the counter at
   zero fails and the channel keeps waiting.
@@ -455,8 +458,9 @@ Order within a channel
   descriptor, and their beats are written to local memory in the same order,
   beat 0 before beat 1.
 - A descriptor is fetched only after the previous descriptor of its channel
-  has arrived. Up to ``QUEUE_DEPTH`` descriptors per channel are held ahead of
-  the walk.
+  has arrived. A channel holds up to ``QUEUE_DEPTH`` descriptors that have
+  arrived, the head included until its last read is issued, and fetches the
+  next one only while it holds fewer.
 
 Wait and signal
 ---------------
@@ -489,7 +493,7 @@ The APB port follows APB3 with wait states. The bridge passes each access to
 the ``clk`` domain and back by a four-phase handshake, so an access takes
 several ``pclk`` cycles. The number of wait states is not fixed, but an access
 completes within 16 ``pclk`` cycles of its SETUP phase, or within 16 cycles of
-the end of a reset that it overlaps.
+cycle 0 after a core reset that it overlaps.
 
 - If the bridge sees the core running, it passes the access on. The access
   completes normally, or with ``apb_pslverr`` where the table below says so.
@@ -497,7 +501,8 @@ the end of a reset that it overlaps.
 - If the bridge sees the core in reset, the access completes in its first
   ACCESS cycle with ``apb_pslverr`` high and has no effect.
 - ``apb_prdata`` is valid in the completing cycle of a read. It is zero on an
-  error.
+  error. A read returns the value that the register held in one core cycle
+  between the SETUP phase and the completion.
 - No register has a read side effect.
 
 Map
@@ -570,9 +575,12 @@ writes.
      - RO
      -
      - [0] ``ACTIVE``. [1] ``WAITING``, the head descriptor waits for its
-       count. [7:4] descriptors queued. [15:8] free ROB slots. A head that
-       moved up behind another descriptor shows ``WAITING`` only after its
-       first binding has read its wait fields from the queue.
+       count. [7:4] descriptors held, as counted under Order within a
+       channel. [15:8] free ROB slots, ``SLOTS`` less the beats of the
+       channel's issued data reads that have not yet been transferred to
+       local memory. A head that moved up behind another descriptor shows
+       ``WAITING`` only after its first binding has read its wait fields
+       from the queue.
    * - 0x10C + 16c
      - ``CH_DONE``
      - RO
@@ -580,24 +588,27 @@ writes.
      - [15:0] descriptors completed since the last start, wrapping.
 
 Channel blocks exist for c = 0 to ``NUM_CHANNELS`` - 1. When a channel is
-idle, its ``CH_STATUS`` shows no descriptors queued and ``SLOTS`` free slots.
+idle, its ``CH_STATUS`` shows no descriptors held and ``SLOTS`` free slots.
 
 Writes
 ------
 
 - A ``CH_HEAD`` write to an idle channel starts it at the address formed by
   ``CH_HEAD_HI`` and the written value, and clears ``CH_DONE``. If the
-  address is zero the channel stays idle and the write completes normally.
+  address is zero the channel stays idle, ``CH_DONE`` is still cleared, and
+  the write completes normally.
 - A ``CH_HEAD`` write to an active channel completes with ``apb_pslverr``,
   changes nothing else and sets ``ERROR.HEAD_BUSY``.
 - A ``CH_HEAD_HI`` write completes normally at any time. It affects only the
   next start.
 - ``BANK_LSB`` and ``BANK_LIMIT`` can be written at any time. They apply to
-  every read requested after the APB write has completed, except at most one
-  read that was already waiting at the request port. A read already counted
-  stays counted against the bank that it was counted against. A bank whose
-  count is above a lowered limit takes no new data read until its count is
-  below the limit.
+  every read requested after the APB write has completed, except at most two
+  reads that the block had already taken for the request port, the one
+  offered on ``noc_req_valid`` and the one behind it. These keep the settings
+  from before the write and stay counted against the bank they were counted
+  against, as does every read already transferred. A bank whose count is
+  above a lowered limit takes no new data read until its count is below the
+  limit.
 - Writing a one to an ``ERROR`` bit clears it. If an error is flagged in the
   cycle in which its bit is cleared, the bit stays set.
 
@@ -705,10 +716,12 @@ Requests that meet
    * - Several ports operate on one counter in one cycle
      - Applied one per cycle. A source that has already waited a cycle goes
        before a new one, and ties follow a priority that rotates over the six
-       sources (ports 0 to 3, signal queue, consume) by one position every
-       cycle. The order is otherwise free. A response in cycle t reports an
-       operation applied in cycle t - 1, so the response cycles give the
-       order of the port operations on each counter.
+       sources by one position every cycle. In cycle n after the core reset,
+       source n mod 6 goes first, then the others in increasing number,
+       wrapping from 5 to 0 (ports 0 to 3, signal queue 4, consume 5). The
+       order is otherwise free. A response in cycle t reports an operation
+       applied in cycle t - 1, so the response cycles give the order of the
+       port operations on each counter.
    * - Port operations, a signal and a consume on one counter
      - As above. A source at the head of its queue is applied at the latest
        six cycles after the cycle in which it first competes, so ports that
@@ -740,7 +753,7 @@ Resets
 Both resets are asserted asynchronously and held low for at least two cycles
 of their own clock while it runs. Inside the block each passes a reset
 synchronizer whose output is also asserted on a clock edge. The logic enters
-reset by the third ``pclk`` edge after ``presetn`` falls, and by the fifth
+reset by the fourth ``pclk`` edge after ``presetn`` falls, and by the fifth
 ``clk`` edge after ``rst_n`` falls. Transfers in the cycles before that take
 place at the port and may or may not take effect.
 
@@ -854,9 +867,11 @@ Performance
    * - ``lmem_beats_per_kcycle``, local-memory transfers per 1000 cycles
      - at least 990
      - Every channel active on lists of 16 KiB descriptors (512 data beats
-       and one descriptor read each), ``noc_req_ready`` and ``lmem_wr_ready``
-       high, every response within 400 cycles of its request, router credits
-       used at once.
+       and one descriptor read each), with data reads spread evenly over the
+       16 DRAM banks, so that no bank reaches ``BANK_LIMIT``.
+       ``noc_req_ready`` and ``lmem_wr_ready`` high. Every response ready at
+       the router within 400 cycles of its request transfer, the wait for
+       the response link not counted. Router credits used at once.
    * - ``sem_to_req_cycles``, cycles from an ADD transfer to the first cycle
        of ``noc_req_valid`` for the read it releases
      - at most 10

@@ -241,7 +241,8 @@ Throughput
   256 tags cover 512 beats. Each channel needs 1 / ``NUM_CHANNELS`` beat per
   cycle, so its ``SLOTS`` slots cover L = ``NUM_CHANNELS`` x ``SLOTS`` cycles,
   which is 512 at 32 channels and at least 464 over the whole range (see
-  Sizing). The workload run uses round trips of at most 400 cycles.
+  Sizing). In the workload run every response is ready at the router within
+  400 cycles of its request transfer.
 - Retirement needs a FIFO of the four-cycle loop plus one entry. With two
   entries the rate would be 2 / 4 of the port.
 - The response credits must cover the credit loop. The block returns a credit
@@ -322,10 +323,11 @@ FIFO (about 530 ps, of which 218 ps is the macro's clock-to-output), the
 estimates made before the RTL, and the run records hold the measured ones.
 
 Crossings between ``clk`` and ``pclk`` go only through ``rpfs_sync`` and the
-held buses. The held buses (``hold_*_q`` into ``clk``, ``rdata_q`` into
-``pclk``) get a maximum delay of one ``clk`` period instead of a false path,
-because they are stable for at least two synchronizer cycles before the other
-side reads them.
+held buses. Instead of a false path, ``hold_*_q`` get a maximum delay of one
+``clk`` period into ``clk``, and ``rdata_q`` and the error flag ``error_q``
+one ``pclk`` period into ``pclk``. This is safe because the held buses are
+stable for at least two synchronizer cycles before the other side reads
+them.
 
 Margins kept for sign-off's parasitics, stage by stage:
 
@@ -857,9 +859,9 @@ Testbench runs
      - Stimulus and checks
      - Prints or covers
    * - ``workload``
-     - Every channel active on 16 KiB descriptors, random response order with
-       round trips of at most 400 cycles, both ready inputs high. Gives the
-       activity for power.
+     - Every channel active on 16 KiB descriptors, random response order
+       with every response ready at the router within 400 cycles of its
+       request, both ready inputs high. Gives the activity for power.
      - ``FIGURE lmem_beats_per_kcycle``
    * - ``sem_latency``
      - One channel waits on a counter at zero and a port adds one. Measures
