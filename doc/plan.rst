@@ -318,9 +318,24 @@ comes from registers.
 
 The control paths that set the clock are the one-cycle arbitration loop
 (about 600 ps), the retire read path from an SRAM through the bank mux to the
-FIFO (about 530 ps, of which 218 ps is the macro's clock-to-output), the
-``nonzero`` fan-out to 32 channels, and the 2D address step. The figures are
-estimates made before the RTL, and the run records hold the measured ones.
+FIFO (about 530 ps, of which 218 ps is the macro's clock-to-output at TT),
+the ``nonzero`` fan-out to 32 channels, and the 2D address step. The figures
+are estimates made before the RTL, and the run records hold the measured ones.
+
+The SRAM macros have a view at TT alone (0.7 V, 25 C), with 218 ps from clock
+to output and 50 ps of setup and hold at any slew and load. Both SDCs scale
+them by the spread of the kit's own LVT and SLVT flops, whose clock-to-output
+is at most 1.52 times its TT value at SS and at least 0.70 times at FF over
+the whole table, with the 5% OCV on top:
+
+- late delays by 1.60 (349 ps) and early delays by 0.665 (145 ps),
+- setup and hold times by 1.60 (80 ps) at every corner, the direction that
+  makes both checks harder.
+
+Every slack of a path into or out of a macro rests on this model, so it is
+an estimate, and so is any sign-off figure that such a path sets. The
+tightest are the descriptor queue's read into the address generators (setup
+at SS) and the macros' inputs (hold at FF).
 
 Crossings between ``clk`` and ``pclk`` go only through ``rpfs_sync`` and the
 held buses. Instead of a false path, ``hold_*_q`` get a maximum delay of one

@@ -264,11 +264,3 @@ flow-image:
 flow-route-image:
 	$(FLOW_LAYOUT_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/route_image.tcl RUN_LOG_NAME_STEM=route_image \
 	  OR_ARGS=-gui QT_QPA_PLATFORM=offscreen
-
-# Picture of release 1.1's change: the ECO's repaired layout with the cells
-# that it added to release 1.0's highlighted (runs/eco1_routed.png)
-.PHONY: flow-eco1-image
-flow-eco1-image:
-	$(FLOW_LAYOUT_ORFS) FLOW_VARIANT=eco1_fix run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_image.tcl \
-	  RUN_LOG_NAME_STEM=eco_image OR_ARGS=-gui QT_QPA_PLATFORM=offscreen \
-	  ECO_IMAGE_BASE=$(FLOW_RESULTS_ROOT)/fix2/6_final.odb

@@ -185,6 +185,9 @@ module rosefinch_pfs #(
   logic                       drain;
   logic                       err_unknown_tag;
   logic                       err_tag_sequence;
+  logic [7:0]                 err_beat_tag;
+  logic [7:0]                 err_due_tag;
+  logic [4:0]                 err_channel;
 
   // APB BRIDGE AND REGISTERS
   rpfs_apb #(
@@ -213,6 +216,9 @@ module rosefinch_pfs #(
     .drain               (drain),
     .err_unknown_tag     (err_unknown_tag),
     .err_tag_sequence    (err_tag_sequence),
+    .err_beat_tag        (err_beat_tag),
+    .err_due_tag         (err_due_tag),
+    .err_channel         (err_channel),
     .cfg_bank_lsb        (cfg_bank_lsb),
     .cfg_bank_limit      (cfg_bank_limit),
     .head_write_valid    (head_write_valid),
@@ -496,7 +502,10 @@ module rosefinch_pfs #(
     .sb_wr_sig_id     (sb_wr_sig_id),
     .drain            (drain),
     .err_unknown_tag  (err_unknown_tag),
-    .err_tag_sequence (err_tag_sequence)
+    .err_tag_sequence (err_tag_sequence),
+    .err_beat_tag     (err_beat_tag),
+    .err_due_tag      (err_due_tag),
+    .err_channel      (err_channel)
   );
 
   // REORDER BUFFER

@@ -29,6 +29,9 @@ module rpfs_apb #(
   input  logic                       drain,
   input  logic                       err_unknown_tag,
   input  logic                       err_tag_sequence,
+  input  logic [7:0]                 err_beat_tag,
+  input  logic [7:0]                 err_due_tag,
+  input  logic [4:0]                 err_channel,
 
   output logic [5:0]                 cfg_bank_lsb,
   output logic [8:0]                 cfg_bank_limit,
@@ -183,11 +186,12 @@ module rpfs_apb #(
   localparam int REG_CH_HEAD_HI = 7;
   localparam int REG_CH_STATUS = 8;
   localparam int REG_CH_DONE = 9;
+  localparam int REG_ERROR_TAG = 10;
 
   logic [7:0] block;
   logic [7:0] block_channel;
   logic       channel_block;
-  logic [9:0] select;
+  logic [10:0] select;
   logic       read_only;
   logic       decode_error;
 
@@ -196,7 +200,7 @@ module rpfs_apb #(
   assign channel_block = (block >= 8'h10) & (block_channel < 8'(NUM_CHANNELS));
 
   always_comb begin
-    select = 10'd0;
+    select = 11'd0;
     if (hold_addr_q[11:8] == 4'd0) begin
       case (hold_addr_q[7:2])
         6'd0: select[REG_INFO] = 1'b1;
@@ -205,21 +209,22 @@ module rpfs_apb #(
         6'd3: select[REG_STATUS] = 1'b1;
         6'd4: select[REG_ERROR] = 1'b1;
         6'd5: select[REG_ACTIVE] = 1'b1;
-        default: select = 10'd0;
+        6'd6: select[REG_ERROR_TAG] = 1'b1;
+        default: select = 11'd0;
       endcase
     end else if (channel_block) begin
       select[REG_CH_HEAD + 32'(hold_addr_q[3:2])] = 1'b1;
     end
     if (hold_addr_q[1:0] != 2'd0) begin
-      select = 10'd0;
+      select = 11'd0;
     end
   end
 
   assign read_only = select[REG_INFO] | select[REG_STATUS] | select[REG_ACTIVE] |
-                     select[REG_CH_STATUS] | select[REG_CH_DONE];
-  assign decode_error = (select == 10'd0) | (hold_write_q & read_only);
+                     select[REG_CH_STATUS] | select[REG_CH_DONE] | select[REG_ERROR_TAG];
+  assign decode_error = (select == 11'd0) | (hold_write_q & read_only);
 
-  logic [9:0] select_q;
+  logic [10:0] select_q;
   logic [4:0] channel_q;
   logic       write_q;
   logic       decode_error_q;
@@ -348,6 +353,8 @@ module rpfs_apb #(
   end
 
   logic [2:0] error_bits_q;
+  logic [1:0] tag_bits_left;
+  logic       capture;
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
@@ -358,6 +365,32 @@ module rpfs_apb #(
       end else begin
         error_bits_q <= error_bits_q | {head_busy, err_tag_sequence, err_unknown_tag};
       end
+    end
+  end
+
+  // ERROR CAPTURE
+  // The capture looks at the tag error bits after this cycle's clear, so that an error flagged in
+  // the cycle that clears the last one is still captured. The two pulses never meet in one cycle.
+  logic       error_kind_q;
+  logic [7:0] error_beat_tag_q;
+  logic [7:0] error_due_tag_q;
+  logic [4:0] error_channel_q;
+
+  assign tag_bits_left = (write_ok && select_q[REG_ERROR]) ? error_bits_q[1:0] & ~hold_wdata_q[1:0] :
+                                                             error_bits_q[1:0];
+  assign capture = (err_unknown_tag | err_tag_sequence) & (tag_bits_left == 2'd0);
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      error_kind_q <= 1'b0;
+      error_beat_tag_q <= 8'd0;
+      error_due_tag_q <= 8'd0;
+      error_channel_q <= 5'd0;
+    end else if (capture) begin
+      error_kind_q <= err_tag_sequence;
+      error_beat_tag_q <= err_beat_tag;
+      error_due_tag_q <= err_tag_sequence ? err_due_tag : 8'd0;
+      error_channel_q <= err_tag_sequence ? err_channel : 5'd0;
     end
   end
 
@@ -388,6 +421,8 @@ module rpfs_apb #(
   // carries the data of its access.
   logic [31:0] read_value;
   logic [31:0] active_word;
+  logic [31:0] error_tag_word;
+  logic [31:0] error_tag_read;
 
   assign active_word = 32'(channel_active);
 
@@ -427,9 +462,15 @@ module rpfs_apb #(
     end
   end
 
+  assign error_tag_word = {3'd0, error_channel_q, error_due_tag_q, error_beat_tag_q, 6'd0, error_kind_q,
+                           error_bits_q[1] | error_bits_q[0]};
+
+  // ERROR_TAG is ORed in behind the other registers' mux, whose value is zero for its offset
+  assign error_tag_read = (select_q[REG_ERROR_TAG] & ~decode_error_q) ? error_tag_word : 32'd0;
+
   always_ff @(posedge clk) begin
     if (decode_q) begin
-      rdata_q <= write_q ? 32'd0 : read_value;
+      rdata_q <= write_q ? 32'd0 : read_value | error_tag_read;
       error_q <= decode_error_q | head_busy;
     end
   end

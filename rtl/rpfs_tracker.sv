@@ -54,7 +54,10 @@ module rpfs_tracker #(
 
   output logic         drain,
   output logic         err_unknown_tag,
-  output logic         err_tag_sequence
+  output logic         err_tag_sequence,
+  output logic [7:0]   err_beat_tag,
+  output logic [7:0]   err_due_tag,
+  output logic [4:0]   err_channel
 );
 
   localparam int REQUESTERS   = 5;
@@ -334,7 +337,7 @@ module rpfs_tracker #(
       queue_count_q <= '0;
     end else begin
       for (int e = 0; e < 4; e++) begin
-        if (lookup && queue_hit[e]) begin
+        if (release_tag && queue_hit[e]) begin
           queue_live_q[e] <= 1'b0;
         end
       end
@@ -403,16 +406,24 @@ module rpfs_tracker #(
 
   // BEAT SEQUENCE
   // During the drain a beat only counts as a second beat if its tag repeats,
-  // so that stale responses cut by the reset cannot shift the pairing.
+  // so that stale responses cut by the reset cannot shift the pairing, and
+  // the drain's last cycle ends any pairing, so that none outlasts it.
+  // A tag is outstanding from its request transfer: a read that waits at the
+  // request port holds its tag but is not yet outstanding.
   logic       expect_second_q;
   logic       second_drop_q;
   logic [7:0] second_tag_q;
+  logic       unsent;
   logic       known;
   logic       same_tag;
   logic       is_second;
   logic       beat_drop;
+  logic       drain_end;
 
-  assign known     = ~free_q[rsp_tag_q];
+  assign unsent    = (req_valid_q & (req_flit_q[7:0] == rsp_tag_q))
+                   | (skid_valid_q & (skid_flit_q[7:0] == rsp_tag_q));
+  assign known     = ~free_q[rsp_tag_q] & ~unsent;
+  assign drain_end = rsp_drain_q & ~drain_q;
   assign same_tag  = (rsp_tag_q == second_tag_q);
   assign is_second = expect_second_q & (same_tag | ~rsp_drain_q);
   assign lookup    = rsp_valid_q & ~expect_second_q & ~rsp_drain_q;
@@ -424,6 +435,8 @@ module rpfs_tracker #(
       expect_second_q <= 1'b0;
       second_drop_q   <= 1'b0;
       second_tag_q    <= '0;
+    end else if (drain_end) begin
+      expect_second_q <= 1'b0;
     end else if (rsp_valid_q) begin
       expect_second_q <= ~is_second;
       if (!is_second) begin
@@ -449,6 +462,18 @@ module rpfs_tracker #(
 
   assign err_unknown_tag  = error_unknown_q;
   assign err_tag_sequence = error_sequence_q;
+
+  // Error details
+  // Each pulse comes one cycle after its beat, so the beat's tag is delayed by one register. The
+  // due tag and its read word stay in second_tag_q and read_word_q while the pulse is high.
+  logic [7:0] error_beat_tag_q;
+
+  always_ff @(posedge clk) begin
+    error_beat_tag_q <= rsp_tag_q;
+  end
+
+  assign err_beat_tag = error_beat_tag_q;
+  assign err_due_tag  = second_tag_q;
 
   // LOOKUP STAGE
   logic         beat_valid_q;
@@ -522,6 +547,8 @@ module rpfs_tracker #(
       read_word_q <= word;
     end
   end
+
+  assign err_channel = read_word_q[5:1];
 
   // OUTPUT REGISTERS
   logic         rob_valid_q;

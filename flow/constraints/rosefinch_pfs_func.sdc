@@ -22,9 +22,16 @@ set_load 5 [all_outputs]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# The SRAM macros have a typical view only, so their delays are derated twice as much.
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram7_64x256 */fakeram_256x64}]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_64x256 */fakeram_256x64}]
+# SRAM MACROS
+# The SRAM views are characterized at TT only. Their delays are scaled by the spread of the
+# kit's LVT and SLVT flops from TT (clock to output: at most 1.52 times at SS, at least 0.70
+# times at FF, over the whole table) with the 5% OCV on top, and their setup and hold times
+# take the larger factor at every corner, which makes both checks harder.
+set sram_cells [get_lib_cells {*/fakeram7_64x256 */fakeram_256x64}]
+set_timing_derate -late -cell_delay 1.60 $sram_cells
+set_timing_derate -early -cell_delay 0.665 $sram_cells
+set_timing_derate -late -cell_check 1.60 $sram_cells
+set_timing_derate -early -cell_check 1.60 $sram_cells
 
 # Port delays count from the mean clock arrival at the registers
 set core_reference [at_mean_arrival clk]
