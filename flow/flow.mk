@@ -148,15 +148,16 @@ $(FLOW_STAMPS)/route.hash: $(FLOW_STAMPS)/grt.done FORCE
 	$(call update_hash,$(FLOW_ROUTE_INPUTS))
 
 $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.hash
-	rm -f $(FLOW_RESULTS)/5_1_trunks_narrow.txt $(FLOW_RESULTS)/5_1_trunks_kept.txt
+	rm -f $(addprefix $(FLOW_RESULTS)/5_1_trunks_,offenders.txt narrow.txt kept.txt)
 	$(FLOW_ROUTE_ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(FLOW_ROOT)/flow/trunk_route.tcl \
 	  RUN_LOG_NAME_STEM=5_1_trunks
-	test -f $(FLOW_RESULTS)/5_1_trunks_narrow.txt -a -f $(FLOW_RESULTS)/5_1_trunks_kept.txt
-	if test -s $(FLOW_RESULTS)/5_1_trunks_narrow.txt; then \
+	for session in 2 3; do \
+	  test -f $(FLOW_RESULTS)/5_1_trunks_offenders.txt || exit 1; \
+	  test -s $(FLOW_RESULTS)/5_1_trunks_offenders.txt || break; \
 	  TRUNK_NARROW=$(FLOW_RESULTS)/5_1_trunks_narrow.txt TRUNK_KEPT=$(FLOW_RESULTS)/5_1_trunks_kept.txt \
 	    $(FLOW_ROUTE_ORFS) NUM_CORES=$(ROUTE_CORES) run \
-	    RUN_SCRIPT=$(FLOW_ROOT)/flow/trunk_route.tcl RUN_LOG_NAME_STEM=5_1_trunks_narrow; \
-	fi
+	    RUN_SCRIPT=$(FLOW_ROOT)/flow/trunk_route.tcl RUN_LOG_NAME_STEM=5_1_trunks_$$session || exit 1; \
+	done
 	$(FLOW_ROUTE_ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell \
 	  do-5_route do-5_route.sdc
 	touch $@

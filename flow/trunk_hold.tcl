@@ -83,34 +83,58 @@ proc sram_pin_boxes { } {
 }
 
 # Openings around the pins of the given nets, as {x1 y1 x2 y2}: each pin box
-# grown by reach, but for the nets named in narrow by less where another pin
-# of the same net is near, so that the openings of neighbouring pins keep
-# 0.12 um of obstruction between them (never below least).
+# grown by reach, but less where the pin of a net named in narrow and
+# another trunk pin are near, so that their openings keep 0.12 um of
+# obstruction between them (never below least). The other pin may belong to
+# another net: a net had run on M3 between two of its own clock gates through
+# the opening of a third gate of another net between them (run 37).
 proc trunk_windows { nets reach least narrow } {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set apart [expr { round(0.06 * $dbu) }]
-  set windows {}
+  set bucket [expr { 2 * ($reach + $apart) + $dbu }]
+
+  # Pins by bucket
+  set pins {}
+  set buckets [dict create]
   foreach net $nets {
-    set boxes [lmap box [trunk_pin_boxes [list $net]] {
-      list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-    }]
     set own_narrow [expr { [$net getName] in $narrow }]
-    foreach box $boxes {
-      lassign $box x1 y1 x2 y2
-      set grow $reach
-      if { $own_narrow } {
-        foreach other $boxes {
-          if { $other eq $box } {
+    foreach box [trunk_pin_boxes [list $net]] {
+      set pin [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $own_narrow]
+      set key [list [expr { [$box xMin] / $bucket }] [expr { [$box yMin] / $bucket }]]
+      dict lappend buckets $key [llength $pins]
+      lappend pins $pin
+    }
+  }
+
+  set windows {}
+  set index 0
+  foreach pin $pins {
+    lassign $pin x1 y1 x2 y2 own_narrow
+    set grow $reach
+    set column [expr { $x1 / $bucket }]
+    set row [expr { $y1 / $bucket }]
+    foreach dx { -1 0 1 } {
+      foreach dy { -1 0 1 } {
+        set key [list [expr { $column + $dx }] [expr { $row + $dy }]]
+        if { ![dict exists $buckets $key] } {
+          continue
+        }
+        foreach other [dict get $buckets $key] {
+          if { $other == $index } {
             continue
           }
-          lassign $other u1 v1 u2 v2
+          lassign [lindex $pins $other] u1 v1 u2 v2 other_narrow
+          if { !$own_narrow && !$other_narrow } {
+            continue
+          }
           set gap [expr { max($u1 - $x2, $x1 - $u2, $v1 - $y2, $y1 - $v2) }]
           set grow [expr { min($grow, max($least, $gap / 2 - $apart)) }]
         }
       }
-      lappend windows [list [expr { $x1 - $grow }] [expr { $y1 - $grow }] \
-        [expr { $x2 + $grow }] [expr { $y2 + $grow }]]
     }
+    lappend windows [list [expr { $x1 - $grow }] [expr { $y1 - $grow }] \
+      [expr { $x2 + $grow }] [expr { $y2 + $grow }]]
+    incr index
   }
   return $windows
 }

@@ -3,12 +3,13 @@
 # are routed on the global route's database with M3 to M5 blocked but around
 # their pins, and their wires are written to 5_1_trunks.tcl, which the route
 # stage reads. The database is not written.
-# The first session writes the trunk nets that still have a wire below M6
-# away from their own pins to 5_1_trunks_narrow.txt; when there are any, the
-# route stage runs a second session with TRUNK_NARROW naming that file,
-# which routes all trunks again with those nets' openings narrowed and the
-# M5 pieces that the first kept (5_1_trunks_kept.txt, TRUNK_KEPT) blocked,
-# and writes 5_1_trunks.tcl anew.
+# Each session writes the trunk nets that still have a wire below M6 away
+# from their own pins to 5_1_trunks_offenders.txt, adds them to the nets
+# named in 5_1_trunks_narrow.txt, and adds the M5 pieces that it kept to
+# 5_1_trunks_kept.txt. While there are offenders the route stage runs
+# another session, up to three, with TRUNK_NARROW and TRUNK_KEPT naming
+# those files: it routes all trunks again with the named nets' openings
+# narrowed and the kept pieces blocked, and writes 5_1_trunks.tcl anew.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_1_grt.odb 5_1_grt.sdc
 source [file join [file dirname [info script]] trunk_hold.tcl]
@@ -34,8 +35,7 @@ route_trunks_alone [list -output_drc $::env(REPORTS_DIR)/5_route_trunks_drc.rpt 
 lassign [trunk_offenders] offenders pieces
 utl::info FLW 969 "Clock trunks: $pieces wires below M6 away from their pins on\
   [llength $offenders] nets: $offenders"
-if { $narrow == {} } {
-  write_list $::env(RESULTS_DIR)/5_1_trunks_narrow.txt $offenders
-  write_list $::env(RESULTS_DIR)/5_1_trunks_kept.txt $::trunk_kept_pieces
-}
+write_list $::env(RESULTS_DIR)/5_1_trunks_offenders.txt $offenders
+write_list $::env(RESULTS_DIR)/5_1_trunks_narrow.txt [lsort -unique [concat $narrow $offenders]]
+write_list $::env(RESULTS_DIR)/5_1_trunks_kept.txt [concat $kept $::trunk_kept_pieces]
 export_trunks $::env(RESULTS_DIR)/5_1_trunks.tcl
