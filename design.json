@@ -32,8 +32,7 @@
     "plusargs": [
       "+test=workload", "+test=sem_latency", "+test=arbiter", "+test=reorder",
       "+test=bank_limit", "+test=backpressure", "+test=sem_contention", "+test=errors",
-      "+test=core_reset", "+test=apb_reset", "+test=apb_overlap", "+test=error_tag",
-      "+test=drain_pairing", "+test=unsent_tag"
+      "+test=core_reset", "+test=apb_reset", "+test=apb_overlap", "+test=error_tag"
     ],
     "timescale": "1ns/1ps"
   },

@@ -322,6 +322,74 @@ package rpfs_ref;
     endfunction
   endclass
 
+  // ERROR CAPTURE
+
+  localparam int KIND_UNKNOWN_TAG = 0;
+  localparam int KIND_TAG_SEQUENCE = 1;
+
+  typedef struct {
+    int kind;
+    int tag;
+    int due_tag;
+    int channel;
+  } tag_error_t;
+
+  function automatic logic [31:0] error_tag_word(bit valid, int kind, int tag, int due_tag, int channel);
+    logic [31:0] word;
+    word = '0;
+    word[0] = valid;
+    word[1] = kind[0];
+    word[15:8] = tag[7:0];
+    word[23:16] = due_tag[7:0];
+    word[28:24] = channel[4:0];
+    return word;
+  endfunction
+
+  // One call of step is one core cycle. The ERROR write of that cycle clears
+  // its bits before an error flagged in the same cycle is judged.
+  class rpfs_error_capture;
+    logic [2:0]  bits;     // ERROR
+    logic [31:0] fields;   // ERROR_TAG without VALID
+
+    function new();
+      reset();
+    endfunction
+
+    function void reset();
+      bits = '0;
+      fields = '0;
+    endfunction
+
+    function rpfs_error_capture copy();
+      rpfs_error_capture other;
+      other = new();
+      other.bits = bits;
+      other.fields = fields;
+      return other;
+    endfunction
+
+    function void step(logic [2:0] clear, bit flagged, tag_error_t error);
+      bits = bits & ~clear;
+      if (flagged) begin
+        if (bits[1:0] == 2'b00) begin
+          if (error.kind == KIND_TAG_SEQUENCE)
+            fields = error_tag_word(1'b0, error.kind, error.tag, error.due_tag, error.channel);
+          else
+            fields = error_tag_word(1'b0, error.kind, error.tag, 0, 0);
+        end
+        bits[error.kind] = 1'b1;
+      end
+    endfunction
+
+    function void head_busy();
+      bits[2] = 1'b1;
+    endfunction
+
+    function logic [31:0] error_tag();
+      return fields | 32'(bits[1:0] != 2'b00);
+    endfunction
+  endclass
+
   // CHANNEL STATE
 
   class rpfs_channel_state;
@@ -368,6 +436,7 @@ package rpfs_ref;
     int                read_owner [line_t];
     rpfs_channel_state state [MAX_CHANNELS];
     rpfs_semaphores    semaphores;
+    rpfs_error_capture capture;
     int                epoch;
     longint            cursor [MAX_CHANNELS];
     line_t             descriptor_cursor;
@@ -379,6 +448,7 @@ package rpfs_ref;
         cursor[c] = 0;
       end
       semaphores = new();
+      capture = new();
       epoch = 0;
       descriptor_cursor = 34'h0_8000_0000;
       descriptor_step = 1;
@@ -547,6 +617,7 @@ package rpfs_ref;
         state[c].head_high = 0;
       end
       semaphores.reset();
+      capture.reset();
     endfunction
 
     function bit idle();

@@ -8,6 +8,7 @@ module rpfs_tb;
   localparam logic [11:0] STATUS = 12'h00c;
   localparam logic [11:0] ERROR = 12'h010;
   localparam logic [11:0] ACTIVE = 12'h014;
+  localparam logic [11:0] ERROR_TAG = 12'h018;
 
   localparam int SEM_RESPONSE_BOUND = 14;  // two buffer entries, each served within six cycles of contention
   localparam int CORE_STRETCH = 64;
@@ -178,13 +179,16 @@ module rpfs_tb;
   // and the ports through one more, so the ports are judged from the fifth
   // edge after rst_n falls until the stretch of 64 cycles after it rises.
   // In test mode rst_n reaches the logic directly, so the window opens two
-  // edges after the fall and closes three edges before the rise.
+  // edges after the fall and closes three edges before the rise. The logic
+  // enters reset by the fifth edge, possibly earlier, so a waiting valid may
+  // drop from the first edge after the fall.
   longint reset_fall_edge = 4;
   longint reset_rise_edge = NEVER;
   int     reset_enter_edges = 4;
   int     reset_leave_edges = CORE_STRETCH;
   longint apb_fall_edge = 5;
   bit     in_reset = 1'b0;
+  bit     reset_entering = 1'b0;
   bit     in_drain = 1'b1;
   bit     credit_quiet = 1'b1;
 
@@ -228,6 +232,44 @@ module rpfs_tb;
   int     issue_channels [$];
   bit     first_beat [2];       // first beat on the port in this cycle and in the one before
   int     first_beat_tag [2];
+  bit     hold_data = 1'b0;     // data reads wait for a script
+  bit     hold_later_fetches = 1'b0;  // descriptor reads other than list heads wait for a script
+  bit     list_head [line_t];
+  bit     request_block = 1'b0;
+  longint offer_cycle [256];      // first cycle of the last offer of each tag
+  longint transfer_cycle [256];
+  longint first_beat_cycle [256]; // cycle of the last first beat with each tag on the port
+  line_t  beat_one_lines [$];     // src and next fields of a watched descriptor's beat 1
+  line_t  beat_one_head = '0;
+
+  // AIMED PAIR
+  // A pair of filler beats with a tag that is not outstanding, sent at
+  // aim_cycle, or aim_after cycles after the next first beat with that tag.
+  int     aim_tag = -1;
+  int     aim_after = 0;
+  longint aim_cycle = NEVER;
+  longint aim_sent = -1;          // cycle of the pair's first beat on the port
+  bit     aim_dropped = 1'b0;     // not sent: link busy or the tag's read already transferred
+
+  // SCRIPTED BEATS
+  typedef struct {
+    int         tag;      // tag on the port
+    int         read;     // held read whose beat it carries, or -1 for filler
+    int         beat;
+    bit         flags;    // the beat sets an error
+    tag_error_t error;
+  } scripted_beat_t;
+
+  typedef struct {
+    longint     cycle;
+    tag_error_t error;
+  } flagged_error_t;
+
+  scripted_beat_t script [$];
+  longint         script_start = NEVER;
+  bit             script_playing = 1'b0;
+  int             script_tags [$];     // tags named by the script being built
+  flagged_error_t flagged [$];
 
   // TRACKER PORT MODEL
   // Exact only while noc_req_ready stays high.
@@ -252,13 +294,20 @@ module rpfs_tb;
   int     descriptor_reads = 0;
   int     data_reads = 0;
 
+  function automatic bit response_held(int tag);
+    if (read_descriptor[tag])
+      return hold_later_fetches && !list_head.exists(read_line[tag]);
+    return hold_data;
+  endfunction
+
   function automatic int pick_due();
     int start;
     int oldest;
     if (response_in_order) begin
       oldest = -1;
       for (int tag = 0; tag < 256; tag++)
-        if (read_pending[tag] && read_due[tag] <= cycle && (oldest < 0 || read_due[tag] < read_due[oldest]))
+        if (read_pending[tag] && read_due[tag] <= cycle && !response_held(tag)
+            && (oldest < 0 || read_due[tag] < read_due[oldest]))
           oldest = tag;
       return oldest;
     end
@@ -266,7 +315,7 @@ module rpfs_tb;
     for (int i = 0; i < 256; i++) begin
       int tag;
       tag = (start + i) & 255;
-      if (read_pending[tag] && read_due[tag] <= cycle)
+      if (read_pending[tag] && read_due[tag] <= cycle && !response_held(tag))
         return tag;
     end
     return -1;
@@ -306,11 +355,13 @@ module rpfs_tb;
     offered = noc_req_valid && !request_was_waiting && !in_drain;
     offered_tag = int'(noc_req_flit[7:0]);
     offered_channel = -1;
+    if (offered)
+      offer_cycle[offered_tag] = cycle;
 
     if (watch_armed && watch_cycle < 0 && noc_req_valid && noc_req_flit[41:8] == watch_line)
       watch_cycle = cycle;
 
-    if (request_was_waiting && !in_drain && (!noc_req_valid || noc_req_flit != request_flit_before))
+    if (request_was_waiting && !in_drain && !reset_entering && (!noc_req_valid || noc_req_flit != request_flit_before))
       fail($sformatf("noc_req_flit %h withdrawn or changed before noc_req_ready", request_flit_before));
 
     if (noc_req_valid && noc_req_ready && !in_drain) begin
@@ -328,6 +379,11 @@ module rpfs_tb;
       else if (cycle < tag_free_edge[tag])
         early_reuses++;
       tag_free_edge[tag] = NEVER;
+      transfer_cycle[tag] = cycle;
+      foreach (beat_one_lines[i])
+        if (line == beat_one_lines[i])
+          fail($sformatf("read of %h, a field of beat 1 of descriptor %h: pairing one beat off, beat 1 taken as the descriptor",
+                         line, beat_one_head));
       check(model.on_request(line, cycle, kind, channel));
       if (trace)
         $display("%0d: request tag %0d line %h %s channel %0d", cycle, tag, line, kind ? "descriptor" : "data", channel);
@@ -397,16 +453,20 @@ module rpfs_tb;
 
     request_was_waiting = noc_req_valid && !noc_req_ready && !in_drain;
     request_flit_before = noc_req_flit;
-    noc_req_ready <= (cycle >= 8) && chance(request_ready_percent);
+    noc_req_ready <= (cycle >= 8) && !request_block && chance(request_ready_percent);
   endtask
 
   task automatic noc_response_step();
     logic         valid;
     logic [7:0]   tag;
     logic [255:0] data;
+    bit           scripted_first;
+    bit           aim_near;
     valid = 1'b0;
     tag = '0;
     data = '0;
+    scripted_first = 1'b0;
+    aim_near = aim_tag >= 0 && aim_cycle != NEVER && cycle + 4 >= aim_cycle;
 
     if (!rst_n)
       router_hold = 4;
@@ -445,32 +505,70 @@ module rpfs_tb;
           response_state = 0;
         end
         default: begin
-          if (inject_tags.size() != 0) begin
-            response_tag = inject_tags.pop_front();
+          if (aim_tag >= 0 && cycle + 1 == aim_cycle && !read_pending[aim_tag] && credits >= 2) begin
+            response_tag = aim_tag;
             valid = 1'b1;
-            tag = 8'(response_tag);
+            tag = 8'(aim_tag);
             data = line_data(34'h2_2222_2222, 0);
             response_state = 2;
-          end else if (pending_reads != 0) begin
-            int pick;
-            pick = pick_due();
-            if (pick >= 0) begin
-              response_tag = pick;
-              response_line = read_line[pick];
-              response_stale = read_stale[pick];
-              response_descriptor = read_descriptor[pick];
-              read_pending[pick] = 1'b0;
-              pending_reads--;
+            aim_sent = cycle + 1;
+            aim_tag = -1;
+          end else if (!aim_near || script_playing) begin
+            // A due script starts only once it has a credit for every beat,
+            // so its beats stay back to back. Nothing else starts meanwhile.
+            if (script.size() != 0 && cycle >= script_start) begin
+              if (script_playing || credits >= script.size()) begin
+                scripted_beat_t entry;
+                entry = script.pop_front();
+                script_playing = script.size() != 0;
+                valid = 1'b1;
+                tag = 8'(entry.tag);
+                scripted_first = entry.beat == 0;
+                if (entry.read < 0) begin
+                  data = line_data(34'h2_2222_2222, entry.beat);
+                end else begin
+                  data = model.read_beat(read_line[entry.read], entry.beat);
+                  if (entry.beat == 0) begin
+                    read_pending[entry.read] = 1'b0;
+                    pending_reads--;
+                    if (!read_stale[entry.read] && read_descriptor[entry.read])
+                      model.on_descriptor_delivered(read_line[entry.read]);
+                    if (!read_stale[entry.read] && read_bank[entry.read] >= 0)
+                      bank_release = read_bank[entry.read];
+                  end else begin
+                    tag_free_edge[entry.read] = cycle + 2;
+                  end
+                end
+                if (entry.flags)
+                  flagged.push_back('{cycle + 1, entry.error});
+              end
+            end else if (inject_tags.size() != 0) begin
+              response_tag = inject_tags.pop_front();
               valid = 1'b1;
-              tag = 8'(pick);
-              data = model.read_beat(response_line, 0);
-              if (!response_stale && response_descriptor)
-                model.on_descriptor_delivered(response_line);
-              if (!response_stale && read_bank[pick] >= 0)
-                bank_release = read_bank[pick];
-              response_state = 1;
-              if (chance(beat_gap_percent))
-                response_gap = random_range(beat_gap_min, beat_gap_max);
+              tag = 8'(response_tag);
+              data = line_data(34'h2_2222_2222, 0);
+              response_state = 2;
+            end else if (pending_reads != 0) begin
+              int pick;
+              pick = pick_due();
+              if (pick >= 0) begin
+                response_tag = pick;
+                response_line = read_line[pick];
+                response_stale = read_stale[pick];
+                response_descriptor = read_descriptor[pick];
+                read_pending[pick] = 1'b0;
+                pending_reads--;
+                valid = 1'b1;
+                tag = 8'(pick);
+                data = model.read_beat(response_line, 0);
+                if (!response_stale && response_descriptor)
+                  model.on_descriptor_delivered(response_line);
+                if (!response_stale && read_bank[pick] >= 0)
+                  bank_release = read_bank[pick];
+                response_state = 1;
+                if (chance(beat_gap_percent))
+                  response_gap = random_range(beat_gap_min, beat_gap_max);
+              end
             end
           end
         end
@@ -478,11 +576,20 @@ module rpfs_tb;
       if (valid)
         credits--;
     end
+    if (aim_tag >= 0 && cycle + 1 >= aim_cycle) begin
+      aim_dropped = 1'b1;
+      aim_tag = -1;
+    end
 
     first_beat[1] = first_beat[0];
     first_beat_tag[1] = first_beat_tag[0];
-    first_beat[0] = valid && response_state != 0;
+    first_beat[0] = valid && (response_state != 0 || scripted_first);
     first_beat_tag[0] = int'(tag);
+    if (first_beat[0]) begin
+      first_beat_cycle[tag] = cycle + 1;
+      if (aim_tag == int'(tag) && aim_cycle == NEVER)
+        aim_cycle = cycle + 1 + aim_after;
+    end
 
     if (trace && valid)
       $display("%0d: response tag %0d", cycle, tag);
@@ -507,7 +614,7 @@ module rpfs_tb;
   logic [268:0] lmem_before = '0;
 
   task automatic lmem_step();
-    if (lmem_was_waiting && !in_drain && (!lmem_wr_valid || {lmem_wr_addr, lmem_wr_data} != lmem_before))
+    if (lmem_was_waiting && !in_drain && !reset_entering && (!lmem_wr_valid || {lmem_wr_addr, lmem_wr_data} != lmem_before))
       fail($sformatf("local-memory beat %h withdrawn or changed before lmem_wr_ready", lmem_before[268:256]));
 
     if (lmem_wr_valid && lmem_wr_ready && !in_drain) begin
@@ -663,6 +770,7 @@ module rpfs_tb;
     if (cycle == quiet_start)
       flush_for_reset();
     in_reset = cycle >= quiet_start && cycle < quiet_end;
+    reset_entering = cycle > reset_fall_edge && cycle < quiet_start;
     in_drain = cycle < 8 || (cycle >= quiet_start && cycle < quiet_end + RESET_DRAIN);
     credit_quiet = cycle >= quiet_start && cycle < quiet_end + 16;
     sem_hold_judged = cycle >= 8 && !(cycle >= reset_fall_edge && cycle < quiet_end);
@@ -793,6 +901,7 @@ module rpfs_tb;
       model.state[channel].head_high = int'(head[33:32]);
     end
     used[channel] = 1'b1;
+    list_head[head] = 1'b1;
     apb_write(ch_head(channel), head[31:0]);
   endtask
 
@@ -801,6 +910,17 @@ module rpfs_tb;
     descriptor = new(0, reads_per_row, rows, stride, destination);
     descriptor.source = model.take_source(channel, descriptor.span());
     return descriptor;
+  endfunction
+
+  // The model hands out sources in blocks of 128 lines, one bank at BANK_LSB
+  // 13. Earlier parts of a run leave the cursors on any bank, so the cursor
+  // skips ahead to the next block on the wanted bank.
+  function automatic void source_on_bank(int channel, int bank);
+    longint skip;
+    skip = (bank * 128 - model.cursor[channel]) % 2048;
+    if (skip < 0)
+      skip += 2048;
+    void'(model.take_source(channel, skip));
   endfunction
 
   task automatic wait_idle(input int limit, input string what);
@@ -930,6 +1050,8 @@ module rpfs_tb;
       $display("%0t: rst_n low", $realtime);
     reset_fall_edge = cycle;
     reset_rise_edge = NEVER;
+    reset_enter_edges = test_mode ? 2 : 4;
+    reset_leave_edges = test_mode ? -3 : CORE_STRETCH;
     repeat (low_cycles) @(posedge clk);
     #0.29;
     rst_n = 1'b1;
@@ -1735,6 +1857,7 @@ module rpfs_tb;
     apb_expect(STATUS, 0);
     apb_expect(ERROR, 0);
     apb_expect(ACTIVE, 0);
+    apb_expect(ERROR_TAG, 0);
     for (int c = 0; c < channels; c += channels - 1) begin
       apb_expect(ch_head(c), 0);
       apb_expect(ch_head_high(c), 0);
@@ -1754,13 +1877,13 @@ module rpfs_tb;
     apb_write(BANK_LIMIT, 32);
 
     // decode errors
-    apb_expect_error(1'b0, 12'h018);
+    apb_expect_error(1'b0, 12'h01c);
     apb_expect_error(1'b0, 12'h0fc);
     apb_expect_error(1'b0, 12'hffc);
     apb_expect_error(1'b0, ch_status(channels));
     apb_expect_error(1'b0, 12'h001);
     apb_expect_error(1'b0, 12'h10a);
-    apb_expect_error(1'b1, 12'h018, 1);
+    apb_expect_error(1'b1, ERROR_TAG, 1);
     apb_expect_error(1'b1, 12'h009, 5);
     apb_expect_error(1'b1, 12'h006, 3);
     apb_expect_error(1'b1, INFO, 0);
@@ -1921,8 +2044,6 @@ module rpfs_tb;
         @(posedge clk);
       #0.2;
       test_mode = 1'b1;
-      reset_enter_edges = 2;
-      reset_leave_edges = -3;
       core_reset_pulse(12);
       rise = reset_rise_edge;
       for (int wait_cycles = 0; wait_cycles < 20 && sem_req_ready != 4'hf; wait_cycles++)
@@ -1961,8 +2082,6 @@ module rpfs_tb;
       longint back;
       #0.2;
       test_mode = 1'b1;
-      reset_enter_edges = 2;
-      reset_leave_edges = -3;
       core_reset_pulse(6);
       rise = reset_rise_edge;
       sem_push(0, OP_ADD, 10, 5);
@@ -2151,6 +2270,952 @@ module rpfs_tb;
     final_checks();
   endtask
 
+  // ERROR CAPTURE
+  localparam int WRITE_FIRST = 0;
+  localparam int MEETING = 1;
+  localparam int ERRORS_FIRST = 2;
+  localparam int UNMATCHED = 3;
+
+  int capture_channels [4] = '{21, 10, 3, 16};
+  int capture_turn = 0;
+  int landings [4][4];   // by held bits, then by where the clearing write landed
+
+  function automatic bit tag_named(int tag);
+    foreach (script_tags[i])
+      if (script_tags[i] == tag)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic int free_tag(int wanted);
+    for (int i = 0; i < 256; i++) begin
+      int tag;
+      tag = (wanted + i) & 255;
+      if (!read_pending[tag] && !tag_named(tag)) begin
+        script_tags.push_back(tag);
+        return tag;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic bit held_by(int tag, int channel);
+    return read_pending[tag] && !read_descriptor[tag] && !read_stale[tag] && model.read_owner[read_line[tag]] == channel;
+  endfunction
+
+  // The fixed latency keeps the due cycles in request order, so the oldest
+  // read is answered first and the channel's slots keep turning over.
+  function automatic int oldest_held(int channel);
+    int pick;
+    pick = -1;
+    for (int tag = 0; tag < 256; tag++)
+      if (held_by(tag, channel) && !tag_named(tag) && (pick < 0 || read_due[tag] < read_due[pick]))
+        pick = tag;
+    if (pick >= 0)
+      script_tags.push_back(pick);
+    return pick;
+  endfunction
+
+  task automatic wait_held(input int count);
+    for (int poll = 0; poll < 5000; poll++) begin
+      int fewest;
+      fewest = count;
+      foreach (capture_channels[i]) begin
+        int reads;
+        reads = 0;
+        for (int tag = 0; tag < 256; tag++)
+          if (held_by(tag, capture_channels[i]))
+            reads++;
+        if (reads < fewest)
+          fewest = reads;
+      end
+      if (fewest >= count)
+        return;
+      @(posedge clk);
+    end
+    fail($sformatf("bench: a channel of the capture tests holds fewer than %0d reads", count));
+  endtask
+
+  task automatic add_tag_sequence_on(input int read, input int wanted, output tag_error_t error);
+    error.kind = KIND_TAG_SEQUENCE;
+    error.tag = free_tag(wanted);
+    error.due_tag = read;
+    error.channel = model.read_owner[read_line[read]];
+    script.push_back('{read, read, 0, 1'b0, error});
+    script.push_back('{error.tag, read, 1, 1'b1, error});
+  endtask
+
+  task automatic add_tag_sequence(input int wanted, output tag_error_t error);
+    int channel;
+    int read;
+    channel = capture_channels[capture_turn % 4];
+    capture_turn++;
+    read = oldest_held(channel);
+    if (read < 0) begin
+      fail($sformatf("bench: no held read of channel %0d", channel));
+      error = '{default: 0};
+      return;
+    end
+    add_tag_sequence_on(read, wanted, error);
+  endtask
+
+  task automatic add_unknown_tag(input int wanted, output tag_error_t error);
+    error.kind = KIND_UNKNOWN_TAG;
+    error.tag = free_tag(wanted);
+    error.due_tag = 0;
+    error.channel = 0;
+    script.push_back('{error.tag, -1, 0, 1'b1, error});
+    script.push_back('{error.tag, -1, 1, 1'b0, error});
+  endtask
+
+  task automatic add_filler(input int tag, input int beat);
+    script.push_back('{tag, -1, beat, 1'b0, '{default: 0}});
+  endtask
+
+  // Requests stay off while a script is built and played, so that no tag it
+  // names becomes outstanding on the way.
+  task automatic script_open();
+    request_block = 1'b1;
+    cycles(3);
+    script_tags.delete();
+    script_start = NEVER;
+  endtask
+
+  task automatic script_close();
+    while (script.size() != 0)
+      @(posedge clk);
+    cycles(4);
+    request_block = 1'b0;
+  endtask
+
+  task automatic script_play();
+    script_start = cycle;
+    script_close();
+    foreach (flagged[i])
+      model.capture.step(3'b000, 1'b1, flagged[i].error);
+    flagged.delete();
+  endtask
+
+  task automatic clear_errors(input logic [2:0] bits);
+    apb_write(ERROR, 32'(bits));
+    model.capture.step(bits, 1'b0, '{default: 0});
+  endtask
+
+  task automatic expect_capture(input string step);
+    logic [31:0] error;
+    logic [31:0] tag;
+    apb_read(ERROR, error);
+    apb_read(ERROR_TAG, tag);
+    if (error != 32'(model.capture.bits) || tag != model.capture.error_tag())
+      fail($sformatf("%s: ERROR %h and ERROR_TAG %h, expected %h and %h", step, error, tag,
+                     model.capture.bits, model.capture.error_tag()));
+  endtask
+
+  // The write that clears the held bits starts at a pclk edge, and a
+  // TAG_SEQUENCE and an UNKNOWN_TAG error follow in consecutive cycles from
+  // offset cycles after that edge. The bench cannot see the cycle in which
+  // the write lands, so every landing cycle around the two errors is tried
+  // on the model and the readback must match one of them. Only a write that
+  // lands with the second error gives its own outcome.
+  task automatic meeting_trial(input logic [2:0] clear, input int offset, output int label);
+    tag_error_t        error;
+    rpfs_error_capture held_state;
+    apb_result_t       result;
+    logic [31:0]       observed_error;
+    logic [31:0]       observed_tag;
+    longint            first;
+    longint            last;
+    longint            low;
+    longint            high;
+
+    // held bits and their capture
+    wait_held(2);
+    clear_errors(3'b111);
+    script_open();
+    if (clear[1])
+      add_tag_sequence(8'h40 + offset, error);
+    if (clear[0])
+      add_unknown_tag(8'hc0 + offset, error);
+    script_play();
+    expect_capture($sformatf("bits %b held before the clearing write", clear));
+    held_state = model.capture.copy();
+
+    // clearing write against two errors
+    script_open();
+    add_tag_sequence(8'h80 + 3 * offset, error);
+    add_unknown_tag(8'h20 + 5 * offset, error);
+    fork
+      apb_transfer(1'b1, ERROR, 32'(clear), result);
+      begin
+        @(posedge pclk);
+        script_start = cycle + offset;
+      end
+    join
+    script_close();
+    if (result.error)
+      fail($sformatf("write of %h to ERROR: apb_pslverr", clear));
+    apb_read(ERROR, observed_error);
+    apb_read(ERROR_TAG, observed_tag);
+
+    label = UNMATCHED;
+    if (flagged.size() != 2 || flagged[1].cycle != flagged[0].cycle + 1) begin
+      fail("bench: the two scripted errors are not in consecutive cycles");
+      flagged.delete();
+      model.capture.bits = observed_error[2:0];
+      model.capture.fields = observed_tag & ~32'h1;
+      return;
+    end
+    first = flagged[0].cycle;
+    last = flagged[1].cycle;
+    low = NEVER;
+    high = -1;
+    for (longint landing = first - 2; landing <= last + 2; landing++) begin
+      rpfs_error_capture outcome;
+      outcome = held_state.copy();
+      for (longint step = first - 2; step <= last + 2; step++) begin
+        if (step == first)
+          outcome.step(step == landing ? clear : 3'b000, 1'b1, flagged[0].error);
+        else if (step == last)
+          outcome.step(step == landing ? clear : 3'b000, 1'b1, flagged[1].error);
+        else
+          outcome.step(step == landing ? clear : 3'b000, 1'b0, '{default: 0});
+      end
+      if (observed_error == 32'(outcome.bits) && observed_tag == outcome.error_tag()) begin
+        if (low == NEVER)
+          low = landing;
+        high = landing;
+        model.capture = outcome;
+      end
+    end
+    flagged.delete();
+
+    if (high < 0) begin
+      fail($sformatf("clearing write of %b at offset %0d: ERROR %h and ERROR_TAG %h fit no landing cycle (held capture %h)",
+                     clear, offset, observed_error, observed_tag, held_state.error_tag()));
+      model.capture.bits = observed_error[2:0];
+      model.capture.fields = observed_tag & ~32'h1;
+    end else if (high <= first) begin
+      label = WRITE_FIRST;
+    end else if (low == last && high == last) begin
+      label = MEETING;
+    end else if (low > last) begin
+      label = ERRORS_FIRST;
+    end else begin
+      fail($sformatf("bench: landing cycles %0d to %0d around errors in %0d and %0d", low, high, first, last));
+    end
+    landings[clear][label]++;
+    if (trace)
+      $display("%0d: clearing write of %b, errors %0d cycles after its setup edge: %s", cycle, clear, offset,
+               label == WRITE_FIRST ? "write first" : label == MEETING ? "meeting" : label == ERRORS_FIRST ? "errors first" : "unmatched");
+  endtask
+
+  task automatic meeting_sweep();
+    logic [2:0] clears [3] = '{3'b010, 3'b011, 3'b001};
+    int         flip;
+    int         label;
+    bit         met;
+
+    // coarse search for the offset at which the write lands first
+    flip = -1;
+    for (int offset = 0; offset <= 160 && flip < 0; offset += 4) begin
+      meeting_trial(3'b010, offset, label);
+      if (label == WRITE_FIRST)
+        flip = offset;
+    end
+    if (flip < 0) begin
+      fail("clearing write never landed ahead of errors up to 160 cycles after its setup edge");
+      return;
+    end
+
+    // The landing cycle moves with the phase of pclk against clk, so the
+    // sweep repeats until every kind of clearing write has met an error.
+    for (int pass = 0; pass < 4; pass++) begin
+      foreach (clears[k])
+        for (int offset = flip - 6; offset <= flip + 1; offset++)
+          if (offset >= 0)
+            meeting_trial(clears[k], offset, label);
+      met = 1'b1;
+      foreach (clears[k])
+        if (landings[clears[k]][MEETING] == 0)
+          met = 1'b0;
+      if (met)
+        break;
+    end
+    foreach (clears[k]) begin
+      $display("error_tag: clearing write of %b: %0d landed first, %0d met the second error, %0d landed after both",
+               clears[k], landings[clears[k]][WRITE_FIRST], landings[clears[k]][MEETING], landings[clears[k]][ERRORS_FIRST]);
+      if (landings[clears[k]][MEETING] == 0)
+        fail($sformatf("clearing write of %b never landed in the cycle of an error", clears[k]));
+    end
+  endtask
+
+  task automatic test_error_tag();
+    tag_error_t  error;
+    apb_result_t result;
+    apb_result_t first_result;
+    realtime     cycle_zero;
+    realtime     setup;
+    longint      start_beats;
+    latency_min = 20;
+    latency_max = 20;
+
+    // reset value and neighbours
+    apb_expect(ERROR_TAG, 0);
+    wait_drain_end();
+    apb_expect_error(1'b1, ERROR_TAG, 32'hffff_ffff);
+    apb_expect_error(1'b0, 12'h01c);
+    apb_expect_error(1'b1, 12'h01c, 32'hffff_ffff);
+    apb_expect_error(1'b0, 12'h01a);
+    expect_capture("reset");
+
+    // Every channel holds a full set of reads, so that the tags run high
+    // and a due tag with its upper bits set can be captured.
+    hold_data = 1'b1;
+    for (int c = 0; c < channels; c++) begin
+      rpfs_descriptor list [$];
+      void'(model.take_source(c, 0, (c % 16) * 128));
+      list.push_back(shape(c, slots / 2, 1, 0, c * 32));
+      start_list(c, list);
+    end
+    for (int poll = 0; poll < 3000 && pending_reads < channels * slots / 2; poll++)
+      @(posedge clk);
+    begin
+      int highest;
+      highest = -1;
+      for (int tag = 0; tag < 256; tag++)
+        if (read_pending[tag] && !read_descriptor[tag])
+          highest = tag;
+      $display("error_tag: %0d reads held, highest tag %0d", pending_reads, highest);
+      if (highest < 224)
+        fail($sformatf("bench: highest held tag %0d, below 224", highest));
+      script_open();
+      script_tags.push_back(highest);
+      add_tag_sequence_on(highest, 8'h01, error);
+      script_play();
+      expect_capture("TAG_SEQUENCE capture of a high tag");
+    end
+    clear_errors(3'b010);
+    hold_data = 1'b0;
+    wait_idle(10000, "reads held for high tags");
+
+    // held data reads, one bank per channel
+    hold_data = 1'b1;
+    foreach (capture_channels[i]) begin
+      rpfs_descriptor list [$];
+      void'(model.take_source(capture_channels[i], 0, i * 128));
+      list.push_back(shape(capture_channels[i], 96, 1, 0, i * 512));
+      start_list(capture_channels[i], list);
+    end
+    wait_held(4);
+
+    // TAG_SEQUENCE capture
+    script_open();
+    add_tag_sequence(8'h5a, error);
+    script_play();
+    expect_capture("TAG_SEQUENCE capture");
+
+    // errors while a bit stays set
+    script_open();
+    add_unknown_tag(8'ha5, error);
+    add_tag_sequence(8'h3c, error);
+    script_play();
+    expect_capture("errors behind a TAG_SEQUENCE capture");
+    clear_errors(3'b010);
+    expect_capture("TAG_SEQUENCE cleared while UNKNOWN_TAG stays set");
+    script_open();
+    add_unknown_tag(8'h96, error);
+    script_play();
+    expect_capture("UNKNOWN_TAG behind UNKNOWN_TAG");
+
+    // accesses that change nothing and read zero
+    apb_expect_error(1'b1, ERROR_TAG, 32'hffff_ffff);
+    apb_expect_error(1'b1, ERROR_TAG, 32'h0000_0003);
+    apb_expect_error(1'b1, 12'h01c, 32'hffff_ffff);
+    apb_expect_error(1'b1, 12'h01b, 32'h0000_0003);
+    apb_expect_error(1'b0, 12'h01c);
+    apb_expect_error(1'b0, 12'h019);
+    apb_expect_error(1'b0, 12'h01a);
+    apb_expect_error(1'b0, 12'h418);
+    apb_expect_error(1'b0, 12'h818);
+    expect_capture("accesses to 0x018 that fail and to 0x01C");
+
+    // both bits cleared
+    clear_errors(3'b011);
+    expect_capture("both bits cleared");
+
+    // UNKNOWN_TAG capture replaces every field
+    script_open();
+    add_unknown_tag(8'ha5, error);
+    script_play();
+    expect_capture("UNKNOWN_TAG capture");
+    script_open();
+    add_tag_sequence(8'h69, error);
+    script_play();
+    expect_capture("TAG_SEQUENCE behind an UNKNOWN_TAG capture");
+    clear_errors(3'b001);
+    expect_capture("UNKNOWN_TAG cleared while TAG_SEQUENCE stays set");
+    clear_errors(3'b010);
+    expect_capture("both bits cleared after an UNKNOWN_TAG capture");
+
+    // HEAD_BUSY plays no part
+    apb_expect_error(1'b1, ch_head(capture_channels[0]), 32'h1234);
+    model.capture.head_busy();
+    expect_capture("HEAD_BUSY alone");
+    script_open();
+    add_tag_sequence(8'hc3, error);
+    script_play();
+    expect_capture("TAG_SEQUENCE capture beside HEAD_BUSY");
+    clear_errors(3'b100);
+    expect_capture("HEAD_BUSY cleared");
+
+    meeting_sweep();
+
+    // APB reset alone in mid-traffic, with an error flagged during it
+    clear_errors(3'b111);
+    script_open();
+    add_tag_sequence(8'h17, error);
+    script_play();
+    expect_capture("capture before the APB reset");
+    hold_data = 1'b0;
+    latency_min = 20;
+    latency_max = 80;
+    start_beats = beats_accepted;
+    while (beats_accepted < start_beats + 100)
+      @(posedge clk);
+    fork
+      begin
+        apb_transfer(1'b0, ERROR_TAG, 0, result);
+        if (!result.aborted)
+          fail("APB read of ERROR_TAG completed across an APB reset");
+      end
+      begin
+        #25;
+        apb_reset_pulse(4);
+        apb_transfer(1'b0, ERROR_TAG, 0, first_result);
+      end
+      begin
+        wait (!presetn);
+        cycles(2);
+        script_open();
+        add_unknown_tag(8'h81, error);
+        script_play();
+        if (presetn)
+          fail("bench: UNKNOWN_TAG error not flagged during the APB reset");
+      end
+    join
+    if (first_result.error || first_result.aborted || first_result.data != model.capture.error_tag())
+      fail($sformatf("ERROR_TAG in the first cycle after the APB reset: %h (error %0d), expected %h",
+                     first_result.data, first_result.error, model.capture.error_tag()));
+    expect_capture("after the APB reset");
+
+    // core reset alone in mid-traffic
+    for (int i = 0; i < 4; i++) begin
+      rpfs_descriptor list [$];
+      int             channel;
+      channel = 6 * i;
+      for (int d = 0; d < 2; d++)
+        list.push_back(shape(channel, 16, 4, 16, 2048 + i * 256 + d * 64));
+      start_list(channel, list);
+    end
+    start_beats = beats_accepted;
+    while (beats_accepted < start_beats + 300 || pending_reads < 20)
+      @(posedge clk);
+    if (model.capture.error_tag() == 0)
+      fail("bench: nothing captured before the core reset");
+    core_reset_pulse(40);
+    hold_data = 1'b1;
+
+    // Edge 1 is the first clk edge with rst_n high and cycle 0 begins at
+    // edge 68. The first access that must be served has its setup edge 30 ns
+    // or more after that.
+    repeat (68) @(posedge clk);
+    cycle_zero = $realtime;
+    @(posedge pclk);
+    while ($realtime + 10.0 < cycle_zero + 30.0)
+      @(posedge pclk);
+    setup = $realtime + 10.0;
+    apb_transfer(1'b0, ERROR_TAG, 0, result);
+    $display("error_tag: first read after the core reset set up %0.3f ns after cycle 0 began", setup - cycle_zero);
+    if (result.error || result.data != 0)
+      fail($sformatf("ERROR_TAG in the first access after the core reset: %h (error %0d), expected 0", result.data, result.error));
+    apb_expect(STATUS, 32'h1, 32'h1);
+    expect_capture("after the core reset");
+
+    // In the drain a read from before the reset gets a second beat with
+    // another tag, and first beats come with tags that are not outstanding.
+    begin
+      int stale;
+      int other_tag;
+      int first_tag;
+      int last_tag;
+      script_open();
+      stale = -1;
+      for (int tag = 0; tag < 256 && stale < 0; tag++)
+        if (read_pending[tag] && read_stale[tag] && !read_descriptor[tag])
+          stale = tag;
+      if (stale < 0) begin
+        fail("bench: no read from before the core reset left for the drain");
+      end else begin
+        script_tags.push_back(stale);
+        script.push_back('{stale, stale, 0, 1'b0, '{default: 0}});
+      end
+      other_tag = free_tag(8'ha5);
+      first_tag = free_tag(8'h5a);
+      last_tag = free_tag(8'h3c);
+      add_filler(other_tag, 0);
+      add_filler(other_tag, 1);
+      add_filler(first_tag, 0);
+      add_filler(last_tag, 0);
+      add_filler(last_tag, 1);
+      script_start = cycle;
+      script_close();
+      hold_data = 1'b0;
+    end
+    apb_expect(STATUS, 32'h1, 32'h1);
+    expect_capture("beats in the drain");
+    wait_drain_end();
+    expect_capture("after the drain");
+
+    // capture after the drain
+    for (int i = 0; i < 2; i++) begin
+      rpfs_descriptor list [$];
+      list.push_back(shape(2 + 9 * i, 16, 2, 16, 3000 + i * 40));
+      start_list(2 + 9 * i, list);
+    end
+    script_open();
+    add_unknown_tag(8'h3c, error);
+    script_play();
+    expect_capture("UNKNOWN_TAG capture after the drain");
+    clear_errors(3'b001);
+    expect_capture("cleared after the drain");
+    final_checks();
+  endtask
+
+  // RESPONSE PAIRING
+  function automatic int held_reads(int channel);
+    int count;
+    count = 0;
+    for (int tag = 0; tag < 256; tag++)
+      if (held_by(tag, channel))
+        count++;
+    return count;
+  endfunction
+
+  function automatic int oldest_read(int channel);
+    int pick;
+    pick = -1;
+    for (int tag = 0; tag < 256; tag++)
+      if (held_by(tag, channel) && (pick < 0 || transfer_cycle[tag] < transfer_cycle[pick]))
+        pick = tag;
+    return pick;
+  endfunction
+
+  // Beats of a held read, from the cycle after start on.
+  task automatic send_beats(input int tag, input int first, input int last, input longint start = -1);
+    for (int b = first; b <= last; b++)
+      script.push_back('{tag, tag, b, 1'b0, '{default: 0}});
+    script_start = start < 0 ? cycle : start;
+    while (script.size() != 0)
+      @(posedge clk);
+  endtask
+
+  // The channel reads three lines and the first two are answered in full,
+  // so that one data read stays outstanding.
+  task automatic hold_last_read(input int channel, input int destination, output int tag);
+    rpfs_descriptor list [$];
+    tag = -1;
+    hold_data = 1'b1;
+    list.push_back(shape(channel, 3, 1, 0, destination));
+    start_list(channel, list);
+    for (int poll = 0; poll < 2000 && held_reads(channel) < 3; poll++)
+      @(posedge clk);
+    if (held_reads(channel) < 3) begin
+      fail($sformatf("bench: channel %0d holds %0d of its 3 reads", channel, held_reads(channel)));
+      return;
+    end
+    for (int i = 0; i < 2; i++)
+      send_beats(oldest_read(channel), 0, 1);
+    tag = oldest_read(channel);
+    cycles(20);
+  endtask
+
+  // Beat 1 of a read cut by the core reset, in the given cycle of the drain.
+  task automatic drain_beat(input int tag, input longint zero, input int at);
+    longint sent;
+    sent = zero + at;
+    while (cycle < zero + 30)
+      @(posedge clk);
+    if (credits != RSP_CREDITS)
+      fail($sformatf("drain: router holds %0d credits in cycle %0d, expected the %0d initial credits", credits, cycle - zero, RSP_CREDITS));
+    if (sent - transfer_cycle[tag] >= RESET_DRAIN)
+      fail($sformatf("bench: beat 1 of tag %0d comes %0d cycles after its request", tag, sent - transfer_cycle[tag]));
+    send_beats(tag, 1, 1, sent - 1);
+    $display("drain_pairing: beat 1 of tag %0d, requested in cycle %0d before the reset, in cycle %0d of the drain",
+             tag, zero - transfer_cycle[tag], at);
+    cycles(6);
+    if (credits != RSP_CREDITS)
+      fail($sformatf("drain: router holds %0d credits after beat 1 of tag %0d in cycle %0d, expected %0d", credits, tag, at, RSP_CREDITS));
+    apb_expect(STATUS, 32'h1, 32'h1);
+    apb_expect(ERROR, 0);
+    apb_expect(ERROR_TAG, 0);
+  endtask
+
+  // The first response after the drain answers a descriptor read, and the
+  // channel must walk the descriptor from that response's beat 0.
+  task automatic walk_after_drain(input int channel, input longint zero, input int cut_tag);
+    rpfs_descriptor list [$];
+    line_t          head;
+    int             tag;
+    longint         answered;
+    logic [31:0]    error;
+
+    // The head can be fetched up to 16 pclk cycles before the CH_HEAD write
+    // completes, so its response waits longer than that and is still
+    // outstanding when start_list returns.
+    latency_min = 140;
+    latency_max = 160;
+    list.push_back(shape(channel, 4, 2, 8, 200 + 16 * channel));
+    watch_line = list[0].source;
+    watch_cycle = -1;
+    watch_armed = 1'b1;
+    start_list(channel, list);
+    head = list[0].line;
+    beat_one_head = head;
+    beat_one_lines.delete();
+    begin
+      logic [255:0] beat_one;
+      beat_one = model.read_beat(head, 1);
+      beat_one_lines.push_back(beat_one[33:0]);
+      beat_one_lines.push_back(beat_one[67:34]);
+    end
+
+    // its descriptor read
+    tag = -1;
+    for (int poll = 0; poll < 500 && tag < 0; poll++) begin
+      for (int t = 0; t < 256; t++)
+        if (read_pending[t] && read_descriptor[t] && read_line[t] == head)
+          tag = t;
+      if (tag < 0)
+        @(posedge clk);
+    end
+    if (tag < 0) begin
+      fail($sformatf("drain_pairing: channel %0d: no descriptor read within 500 cycles of its start", channel));
+      watch_armed = 1'b0;
+      return;
+    end
+    for (int poll = 0; poll < 500 && read_pending[tag]; poll++)
+      @(posedge clk);
+    answered = first_beat_cycle[tag];
+    $display("drain_pairing: descriptor read of channel %0d in cycle %0d after the core reset with tag %0d, beats in cycles %0d and %0d",
+             channel, transfer_cycle[tag] - zero, tag, answered - zero, answered + 1 - zero);
+    if (tag == cut_tag)
+      $display("note: the descriptor read has the tag of the read cut by the reset");
+
+    // its walk
+    for (int poll = 0; poll < 300 && watch_cycle < 0; poll++)
+      @(posedge clk);
+    watch_armed = 1'b0;
+    if (watch_cycle < 0)
+      fail($sformatf("drain_pairing: channel %0d never read line %h, the source of the descriptor in beat 0 of tag %0d in cycle %0d",
+                     channel, list[0].source, tag, answered - zero));
+    wait_idle(5000, "walk after the drain");
+    beat_one_lines.delete();
+    apb_read(ERROR, error);
+    if (error != 0)
+      fail($sformatf("drain_pairing: ERROR %h after the first responses past the drain, expected 0", error));
+    apb_expect(ERROR_TAG, 0);
+  endtask
+
+  task automatic test_drain_pairing();
+    int     cut_tag;
+    longint zero;
+    latency_min = 20;
+    latency_max = 40;
+    beat_gap_percent = 0;
+    wait_drain_end();
+
+    // response cut in two by the core reset
+    hold_last_read(7, 0, cut_tag);
+    send_beats(cut_tag, 0, 0);
+    cycles(3);
+    core_reset_pulse(10);
+    zero = reset_rise_edge + 68;
+    drain_beat(cut_tag, zero, 40);
+    while (cycle < zero + RESET_DRAIN)
+      @(posedge clk);
+    hold_data = 1'b0;
+    walk_after_drain(12, zero, cut_tag);
+
+    // core reset while a read waits at the request port
+    hold_last_read(20, 400, cut_tag);
+    request_block = 1'b1;
+    cycles(3);
+    begin
+      rpfs_descriptor list [$];
+      list.push_back(shape(4, 2, 1, 0, 600));
+      start_list(4, list);
+    end
+    for (int poll = 0; poll < 500 && !request_was_waiting; poll++)
+      @(posedge clk);
+    if (!request_was_waiting)
+      fail("bench: no read waits at the request port");
+    cycles(5);
+    send_beats(cut_tag, 0, 0);
+    cycles(3);
+    core_reset_pulse(10);
+    request_block = 1'b0;
+    zero = reset_rise_edge + 68;
+    drain_beat(cut_tag, zero, 600);
+    while (cycle < zero + RESET_DRAIN)
+      @(posedge clk);
+    hold_data = 1'b0;
+    walk_after_drain(9, zero, cut_tag);
+
+    // traffic after the drain
+    latency_min = 20;
+    latency_max = 40;
+    for (int i = 0; i < 6; i++) begin
+      rpfs_descriptor list [$];
+      int             channel;
+      channel = (4 * i + 1) % channels;
+      for (int d = 0; d < 2; d++)
+        list.push_back(shape(channel, 8, 2, 12, 1024 + i * 64 + d * 32));
+      start_list(channel, list);
+    end
+    final_checks();
+  endtask
+
+  // Outcome of a pair of beats whose tag was not outstanding.
+  task automatic expect_unknown_tag(input int tag, input string what);
+    logic [31:0] error;
+    cycles(8);
+    if (credits != RSP_CREDITS)
+      fail($sformatf("%s: router holds %0d credits after the pair, expected %0d", what, credits, RSP_CREDITS));
+    model.capture.step(3'b000, 1'b1, '{KIND_UNKNOWN_TAG, tag, 0, 0});
+    apb_read(ERROR, error);
+    if (!error[0])
+      fail($sformatf("%s: ERROR %h, UNKNOWN_TAG not set", what, error));
+    expect_capture(what);
+    clear_errors(3'b001);
+    expect_capture({what, ", UNKNOWN_TAG cleared"});
+  endtask
+
+  // With every tag outstanding, two reads are answered while noc_req_ready
+  // is low. The read that takes the first tag waits at the request port and
+  // the read behind it takes the second, the only other tag not outstanding,
+  // so the bench knows that tag without seeing it on the port.
+  task automatic pair_behind_waiting();
+    int waiting;
+    int behind;
+    int free_tags;
+    request_block = 1'b1;
+    cycles(3);
+    for (int i = 0; i < 2; i++) begin
+      int tag;
+      tag = -1;
+      for (int c = 0; c < channels && tag < 0; c++)
+        tag = oldest_read((7 + 11 * i + c) % channels);
+      if (tag < 0) begin
+        fail("bench: no held data read left");
+        request_block = 1'b0;
+        return;
+      end
+      send_beats(tag, 0, 1);
+    end
+    for (int poll = 0; poll < 100 && !request_was_waiting; poll++)
+      @(posedge clk);
+    if (!request_was_waiting) begin
+      fail("bench: no read waits at the request port");
+      request_block = 1'b0;
+      return;
+    end
+    cycles(10);
+
+    // the tag behind
+    waiting = int'(noc_req_flit[7:0]);
+    behind = -1;
+    free_tags = 0;
+    for (int tag = 0; tag < 256; tag++)
+      if (!read_pending[tag] && tag != waiting) begin
+        behind = tag;
+        free_tags++;
+      end
+    if (free_tags != 1) begin
+      fail($sformatf("bench: %0d tags besides the waiting read's not outstanding, expected 1", free_tags));
+      request_block = 1'b0;
+      return;
+    end
+
+    // pair with that tag
+    aim_tag = behind;
+    aim_cycle = cycle + 3;
+    aim_sent = -1;
+    aim_dropped = 1'b0;
+    while (aim_tag >= 0)
+      @(posedge clk);
+    cycles(2);
+    if (aim_dropped)
+      fail($sformatf("bench: pair with tag %0d not sent while its read waited", behind));
+    $display("unsent_tag: read with tag %0d waits from cycle %0d, pair with tag %0d of the read behind it in cycle %0d",
+             waiting, offer_cycle[waiting], behind, aim_sent);
+    expect_unknown_tag(behind, $sformatf("pair with tag %0d while its read waits behind the read with tag %0d", behind, waiting));
+
+    // both reads leave in turn
+    request_block = 1'b0;
+    for (int poll = 0; poll < 100 && transfer_cycle[behind] < aim_sent; poll++)
+      @(posedge clk);
+    if (transfer_cycle[waiting] < aim_sent || transfer_cycle[behind] != transfer_cycle[waiting] + 1)
+      fail($sformatf("bench: reads with tags %0d and %0d transferred in cycles %0d and %0d, not one behind the other",
+                     waiting, behind, transfer_cycle[waiting], transfer_cycle[behind]));
+  endtask
+
+  task automatic test_unsent_tag();
+    longint span;
+    int     hits;
+    latency_min = 20;
+    latency_max = 40;
+    wait_drain_end();
+
+    // Each channel holds a full set of data reads and the fetch of its
+    // second descriptor, 264 reads in all, so that every tag is outstanding
+    // and reads wait for a tag. A freed tag then goes to the next read.
+    hold_data = 1'b1;
+    hold_later_fetches = 1'b1;
+    for (int c = 0; c < channels; c++) begin
+      rpfs_descriptor list [$];
+      source_on_bank(c, c % 16);
+      list.push_back(shape(c, slots / 2 + 2, 1, 0, c * 64));
+      list.push_back(shape(c, 2, 1, 0, c * 64 + 32));
+      start_list(c, list);
+    end
+    for (int poll = 0; poll < 5000 && pending_reads < 256; poll++)
+      @(posedge clk);
+    cycles(20);
+    $display("unsent_tag: %0d tags outstanding", pending_reads);
+    if (pending_reads != 256)
+      fail($sformatf("bench: %0d tags outstanding, not all 256", pending_reads));
+
+    // The first round measures the cycles from a first beat to the offer of
+    // the next read with its tag. Later rounds send an unknown-tag pair one
+    // cycle ahead of that offer, where the block has taken the read for its
+    // request port but not yet transferred it.
+    span = -1;
+    hits = 0;
+    for (int round = 0; round < 8 && hits < 3 && pending_reads == 256; round++) begin
+      int     tag;
+      longint answered;
+      longint offered;
+      tag = -1;
+      for (int i = 0; i < channels && tag < 0; i++)
+        tag = oldest_read((5 * round + i) % channels);
+      if (tag < 0) begin
+        fail("bench: no held data read left");
+        break;
+      end
+      if (span > 0) begin
+        aim_tag = tag;
+        aim_after = int'(span) - 1;
+        aim_cycle = NEVER;
+        aim_sent = -1;
+        aim_dropped = 1'b0;
+      end
+      send_beats(tag, 0, 1);
+      answered = first_beat_cycle[tag];
+      for (int poll = 0; poll < 300 && offer_cycle[tag] <= answered; poll++)
+        @(posedge clk);
+      offered = offer_cycle[tag];
+      while (aim_tag >= 0)
+        @(posedge clk);
+      cycles(2);
+      if (offered <= answered) begin
+        fail($sformatf("bench: no read took tag %0d within 300 cycles of its response while reads wait for a tag", tag));
+        break;
+      end
+      if (transfer_cycle[tag] != offered)
+        fail($sformatf("bench: read with tag %0d offered in cycle %0d with noc_req_ready high, transferred in %0d",
+                       tag, offered, transfer_cycle[tag]));
+      if (span < 0) begin
+        span = offered - answered;
+        $display("unsent_tag: tag %0d answered in cycle %0d, offered again in cycle %0d", tag, answered, offered);
+        if (span < 3) begin
+          fail($sformatf("bench: tag %0d offered again %0d cycles after its first beat, no room for a pair between", tag, span));
+          break;
+        end
+        continue;
+      end
+      $display("unsent_tag: tag %0d answered in cycle %0d, pair with the tag in cycle %0d, offered again in cycle %0d",
+               tag, answered, aim_sent, offered);
+      if (aim_dropped || aim_sent < 0)
+        $display("unsent_tag: pair with tag %0d not sent, its read was already transferred", tag);
+      else if (offered == aim_sent)
+        fail($sformatf("bench: pair with tag %0d in the cycle of its read's transfer", tag));
+      else begin
+        if (offered == aim_sent + 1)
+          hits++;
+        expect_unknown_tag(tag, $sformatf("pair with tag %0d in cycle %0d, %0d cycles before the transfer of a read with the tag",
+                                          tag, aim_sent, offered - aim_sent));
+      end
+      span = offered - answered;
+    end
+    $display("unsent_tag: %0d pairs in the cycle before the transfer of a read with their tag", hits);
+    if (hits == 0)
+      fail("bench: no pair came in the cycle before the transfer of a read with its tag");
+    pair_behind_waiting();
+
+    // held reads answered
+    hold_data = 1'b0;
+    hold_later_fetches = 1'b0;
+    wait_idle(20000, "reads held for every tag");
+
+    // Reads wait at the request port with noc_req_ready low, each with
+    // another read of its channel behind it, and a pair with the waiting
+    // read's tag comes meanwhile.
+    hold_data = 1'b1;
+    apb_write(BANK_LIMIT, 0);
+    for (int i = 0; i < 2; i++) begin
+      rpfs_descriptor list [$];
+      list.push_back(shape(5 + 11 * i, 24, 1, 0, 3000 + 32 * i));
+      start_list(5 + 11 * i, list);
+    end
+    for (int poll = 0; poll < 3000 && !model.fetched(); poll++)
+      @(posedge clk);
+    cycles(20);
+    for (int round = 0; round < 2; round++) begin
+      int tag;
+      request_block = 1'b1;
+      cycles(3);
+      if (round == 0)
+        apb_write(BANK_LIMIT, 32);
+      for (int poll = 0; poll < 500 && !request_was_waiting; poll++)
+        @(posedge clk);
+      if (!request_was_waiting) begin
+        fail("bench: no read waits at the request port");
+        break;
+      end
+      tag = int'(noc_req_flit[7:0]);
+      aim_tag = tag;
+      aim_cycle = cycle + 3 + 5 * round;
+      aim_sent = -1;
+      aim_dropped = 1'b0;
+      while (aim_tag >= 0)
+        @(posedge clk);
+      cycles(2);
+      if (aim_dropped || !noc_req_valid || int'(noc_req_flit[7:0]) != tag)
+        fail($sformatf("bench: pair with tag %0d not sent while its read waited", tag));
+      $display("unsent_tag: read with tag %0d waits from cycle %0d, pair with its tag in cycle %0d", tag, offer_cycle[tag], aim_sent);
+      expect_unknown_tag(tag, $sformatf("pair with tag %0d while its read waits at the request port", tag));
+      request_block = 1'b0;
+      for (int poll = 0; poll < 100 && transfer_cycle[tag] < aim_sent; poll++)
+        @(posedge clk);
+      if (transfer_cycle[tag] < aim_sent)
+        fail($sformatf("read with tag %0d not transferred after noc_req_ready rose", tag));
+      cycles(2);
+    end
+    request_block = 1'b0;
+    hold_data = 1'b0;
+    final_checks();
+  endtask
+
   // MAIN
   initial begin
     logic [31:0] info;
@@ -2168,6 +3233,9 @@ module rpfs_tb;
       read_descriptor[tag] = 1'b0;
       read_bank[tag] = -1;
       tag_free_edge[tag] = 0;
+      offer_cycle[tag] = -1;
+      transfer_cycle[tag] = -1;
+      first_beat_cycle[tag] = -1;
     end
     foreach (bank_count[bank]) begin
       bank_count[bank] = 0;
@@ -2214,10 +3282,19 @@ module rpfs_tb;
       "bank_limit":     test_bank_limit();
       "backpressure":   test_backpressure();
       "sem_contention": test_sem_contention();
-      "errors":         test_errors();
-      "core_reset":     test_core_reset();
+
+      // The part that expects the state after power-on goes first
+      "errors": begin
+        test_errors();
+        test_unsent_tag();
+      end
+      "core_reset": begin
+        test_core_reset();
+        test_drain_pairing();
+      end
       "apb_reset":      test_apb_reset();
       "apb_overlap":    test_apb_overlap();
+      "error_tag":      test_error_tag();
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
 
