@@ -287,7 +287,9 @@ Review of release 1.1
 =====================
 
 The ``ERROR_TAG`` change and its ECO on the release 1.0 layout were reviewed
-in the same way before the change was made.
+in the same way before the change was made. Release 1.1 is now a layout of
+its own (plan, section Release 1.1), so E2 to E5, which concern the ECO,
+hold for the ECO at commit d602683 only.
 
 .. list-table::
    :header-rows: 1

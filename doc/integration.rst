@@ -97,10 +97,10 @@ the delay outside the block within the cycle:
      - 4.0 ns
      - Cluster control, west edge
 
-The budgets count from the registers' mean clock arrival. On the run 34
+The budgets count from the registers' mean clock arrival. On the run 37
 layout (signed off) every port register of ``clk`` lies within 58.8 ps
-(5% of the period) of that mean at SS, TT and FF: at most 38.6, 29.5 and
-31.2 ps, at ``u_rob.lmem_wr_data[220]`` (SS), ``u_tracker.rsp_valid_q``
+(5% of the period) of that mean at SS, TT and FF: at most 39.0, 27.0 and
+27.4 ps, at ``u_tracker.rsp_tag_q[0]`` (SS), ``u_rob.fifo_head_q[1]``
 (TT) and ``u_core_reset.g_stretch.stretch_q[1]`` (FF). The chip
 should still time the ports on the Liberty models, whose arcs carry each
 port's own registers' clock arrival.
@@ -118,10 +118,10 @@ Clocks
   ``pclk`` may stop between APB accesses.
 - The clock trees are inside the block. The Liberty model gives the insertion
   delay from each clock pin, which the chip's clock tree balances against.
-  On the run 34 layout (signed off) the registers' late clock arrivals
+  On the run 37 layout (signed off) the registers' late clock arrivals
   are (layout report). The ECO clocks the late branches of the ``clk`` tree
   with SLVT cells (plan, section Clock tree), which brought the spread from
-  334 ps (run 19) to 101 ps at WC:
+  334 ps (run 19) to 87 ps at WC:
 
   .. list-table::
      :header-rows: 1
@@ -135,30 +135,28 @@ Clocks
        - Spread
      * - ``clk``
        - WC
-       - 468 ps
-       - 570 ps
-       - 511 ps
-       - 101 ps
+       - 481 ps
+       - 567 ps
+       - 519 ps
+       - 87 ps
      * - ``clk``
        - BC
-       - 296 ps
-       - 368 ps
-       - 331 ps
-       - 72 ps
+       - 309 ps
+       - 373 ps
+       - 340 ps
+       - 64 ps
      * - ``pclk``
        - WC
-       - 117 ps
-       - 153 ps
-       - 124 ps
-       - 36 ps
+       - 123 ps
+       - 163 ps
+       - 134 ps
+       - 40 ps
      * - ``pclk``
        - BC
-       - 64 ps
-       - 83 ps
-       - 67 ps
-       - 20 ps
-- In scan shift both clocks run at 100 MHz. They can come from one tester
-  clock.
+       - 66 ps
+       - 88 ps
+       - 73 ps
+       - 22 ps
 
 
 Resets
@@ -304,9 +302,10 @@ Power
   down to the straps adds to it, so the chip must keep its own share within
   what remains of its total budget.
 - The power at the workload's activity is given by the sign-off power check
-  and kept in the run records: 85.9 mW on the run 34 layout, for which the
-  sign-off IR check read 0.88% on VDD and 1.16% on VSS (6.2 and 8.1 mV),
-  within the 2% held to here (signed off).
+  and kept in the run records: 85.8 mW on the run 37 layout, for which the
+  sign-off IR check read 0.77% on VDD and 1.35% on VSS (5.4 and 9.4 mV),
+  within the 2% held to here (signed off). The SRAM macros' share is what
+  their Liberty views state, so both figures are estimates.
 
 
 Release 1.1
@@ -319,27 +318,19 @@ completes with ``apb_pslverr``. Software that probes 0x018 to find the
 release gets a read without error from release 1.1. Nothing else in the
 register map or at the ports changes.
 
-Release 1.1 is an ECO on the release 1.0 layout (plan, section Release 1.1).
-Its outline, pins, pin order, power grid, clock tree cells and every release
-1.0 cell keep their places. The ECO adds 200 cells, 36 of them flops, in the
-APB register block and next to the tracker, and routes again only the nets
-whose pins changed; its repair adds 3 buffers and 10 hold delay cells
-(run 36: 213 cells added, 455 nets routed again, no release 1.0 cell moved
-or removed). Release 1.0 has no spare cells, so the new cells take
-free sites where filler cells stood, and every layer changes in the regions
-that they touch. This is a limit of release 1.0: a later ECO can only be a
-metal-only change if its cells are already placed.
+Release 1.1 also mends two faults of release 1.0's response input stage,
+which break the rules of the interface specification, section Response
+errors:
 
-- Each new flop is clocked from an existing leaf net of the ungated ``clk``
-  tree, next to the registers that it sits among.
-- Each new flop joins a chain of ``clk`` flops ahead of its nearest one, so
-  chains 0 to 14 are up to 36 flops longer in total, and the scan DEF of
-  release 1.1 gives the new order.
-- ``make views VIEWS_RELEASE=1.1`` writes release 1.1's views into
-  build/views_1.1 and checks them as release 1.0's are checked. Its LEF must
-  equal release 1.0's in size, pins and obstructions
-  (scripts/lef_compare.sh). The Liberty models, netlist, SPEF, scan DEF and
-  GDS are new.
+- After a core reset that cut a response in two, every later response was
+  paired one beat off until the next core reset.
+- A beat whose tag belonged to a read that waited at the request port, not
+  yet transferred, was taken as that read's response, and the tag was then
+  requested again while its read was outstanding.
+
+Release 1.1 is a new layout with release 1.0's outline, pins, pin order and
+floorplan. Its cells, wires, clock tree, scan order and views are its own,
+so the chip takes all of its views anew.
 
 
 Hand-off views

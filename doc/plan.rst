@@ -803,7 +803,7 @@ it, so the stock DRC and LVS decks apply.
    * - Rule
      - How we meet it
    * - Clock trunks above the leaf level only on M6 and M7
-     - The project's own tree has 163 nets above the leaf level (run 34). The
+     - The project's own tree has 167 nets above the leaf level (run 37). The
        flow's global route put parts of them on M2 to M5 (for one net, 12
        of its guides on M2), and the detailed router takes the global
        route's layers as a guide only, so these nets are
@@ -817,22 +817,23 @@ it, so the stock DRC and LVS decks apply.
        of one trunk net 0.6 to 3 um apart, but around the pins. After the
        trunks' detailed route, an M5 step between two M6 tracks away from
        the net's pins is drawn on the nearest M7 track that keeps the
-       technology's distances. A trunk net that still runs between its own
-       pins below M6 (where the openings of neighbouring pins merge) gets a
-       second session, with narrowed openings that keep 0.12 um of
-       obstruction between neighbouring pins, and with M5 blocked over each
-       step that found no M7 track in the first. Their wires are written out,
+       technology's distances. While a trunk net still runs below M6 away
+       from its pins (where the openings of neighbouring pins merge), up to
+       three sessions run. Each narrows the openings of every net listed so
+       far, so that they keep 0.12 um of obstruction from any trunk pin
+       near them, of the same net or another, and blocks M5 over each step
+       that found no M7 track before. Their wires are written out,
        read back in by the route stage and held as special wires while the
        other nets are routed; then they get their routed wires back
        (flow/trunk_hold.tcl). The ECO holds them the same way; the short
        nets that its tap delays add between a leaf driver and its delay
        buffer are routed with the signals. The rule report judges the
        routed wires on the final database, and the ECO writes the count
-       after each of its route passes. Met: 0 of 12,896 pieces off M6 and
-       M7 on the signed-off layout (run 34; run 33: 7, moved there by the
-       ECO's released route pass around a step drawn 0.042 um from another
-       trunk's line end; run 31: 57; run 30: 818; run records "Runs 32 and
-       33" and "Run 34").
+       after each of its route passes. Met: 0 of 13,201 pieces off M6 and
+       M7 on the signed-off layout (run 37, where a second session with
+       openings kept apart across nets took the first session's 6 to 0;
+       with openings kept apart only from the net's own pins it left 3, run
+       record "Run 37").
    * - One site of padding on each side of scan flops, clock gates and cells
        with five or more signal pins
      - Padding is set on those masters before global placement and kept at
@@ -996,10 +997,9 @@ Release 1.1
 ===========
 
 Release 1.1 adds ``ERROR_TAG`` (interface specification, section Error
-capture) as an ECO on the release 1.0 layout. The 1.0 RTL and flow scripts
-stay as they are, so ``make signoff`` still rebuilds the 1.0 layout, and the
-RTL and bench change is the patch eco/error_tag.patch, which make applies to
-a copy of the checkout.
+capture) and mends two faults of the tracker's response input stage. It is
+a layout of its own, built by the same flow as release 1.0 from the release
+1.1 RTL, with release 1.0's outline, pins and floorplan.
 
 Change
 ------
@@ -1007,75 +1007,26 @@ Change
 - The tracker registers the tag of each beat (8 flops), since an error
   pulse comes one cycle after its beat. The due tag stays in
   ``second_tag_q`` and the due read's channel in ``read_word_q[5:1]`` while
-  the pulse is high. Release 1.0 keeps no channel bits of the read word,
-  because only a first beat used them there, so those 5 flops are new.
-- The register block decodes 0x018 into ``select_q[10]`` (1 flop) and
-  holds the capture: kind, tag, due tag and channel (22 flops). ``VALID`` is
-  the OR of the two tag error bits and needs no flop.
-- The read value of ``ERROR_TAG`` is ORed in behind the release 1.0 read
-  mux, which gives zero for 0x018. The patched synthesis has 36 more flops
-  and 537 more cells than release 1.0's (96,646 against 97,183 instances).
+  the pulse is high.
+- The register block decodes 0x018 into ``select_q[10]`` and holds the
+  capture: kind, tag, due tag and channel (22 flops). ``VALID`` is the OR
+  of the two tag error bits and needs no flop.
+- A tag counts as outstanding from its request transfer. A read that was
+  taken for the request port holds its tag in ``req_flit_q`` or
+  ``skid_flit_q`` until the transfer, so a first beat with that tag is an
+  unknown tag, frees nothing and leaves the read's entry in the issue write
+  queue.
+- The drain's last cycle clears ``expect_second_q``, so no pairing of beats
+  outlasts the drain. A second beat that arrives alone in the drain is
+  taken there as a first beat, and without the clear the next beat after
+  the drain was taken as its second.
 
-Netlist additions
------------------
+The bench checks both mends in the runs ``core_reset`` and ``errors``.
 
-The additions are written as a netlist module of their own
-(eco/rpfs_error_tag_eco.v), synthesized apart with the release's libraries
-and cell limits (eco/synth_eco.tcl). Their inputs are the QN nets of the
-release 1.0 registers that they read, the D-pin nets of ``rdata_q`` and
-``decode_error_q``, the tracker SRAM's ``rd_out[5:1]``, and the D net of
-``running_q``, which is the inverted core reset. Each changed D pin takes
-one AND-OR level: ``rdata_q[i]`` gets the old D OR the field bit AND the
-read term, and ``decode_error_q`` the old D AND NOT a read of 0x018. The
-read term includes the old enables (``decode_q`` and ``start``), so the
-old D pins' own enable muxes stay in place. No release 1.0 gate or net is
-removed, and the ``cfg_bank_lsb`` nets are not touched. The additions
-synthesize to 200 cells, 36 of them flops.
-
-ECO targets
------------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 24 16 60
-
-   * - Figure
-     - Bound
-     - Derivation
-   * - ``cells_moved``, ``cells_removed``
-     - 0
-     - Every release 1.0 cell is locked while the new cells are legalised,
-       and repair removes no buffer.
-   * - ``cells_added``
-     - 1,074
-     - Twice the 537 cells that the patched synthesis adds.
-   * - ``nets_rerouted``
-     - 600
-     - 200 new nets, one for each added cell. 55 release 1.0 nets that
-       gain a load, 24 D-pin nets that lose their flop, and for each of
-       the 36 flops at most one clock leaf, one scan-in net where it joins
-       a chain and one scan-enable net: 387. Each repair cell adds one net
-       and changes another, which leaves room for 106 repair cells.
-
-The ECO (flow/eco_error_tag.tcl) reads the routed release 1.0 layout
-(variant ``fix2``) and sign-off's extraction of it, places each new cell at
-the mean of the pins that it joins, but each cell that drives a release 1.0
-D pin at that register, and legalises only the new cells. (Placed at the
-mean of its pins, the AND-OR ahead of ``rdata_q[8]`` stood away from its
-flop and missed setup by 55.5 ps after the route, run 35.) Each
-new flop joins the clock leaf net of the nearest release 1.0 flop whose
-clock comes from ``clk`` through no clock gate, which is what the patched
-synthesis gives every new flop, and the script checks that against the
-patched synthesis before routing. Each new flop goes into a scan chain
-ahead of its nearest ``clk`` flop, and takes that flop's scan enable net.
-Only nets whose pins changed lose their wires. The repair
-(flow/eco_error_tag_fix.tcl) runs on sign-off's extraction of the ECO's
-routed layout, with same-footprint swaps, new buffers and delay cells.
-Slew and capacitance repair comes first: with each AND-OR at its register,
-one new gate drives the read term of ``ERROR_TAG`` to 23 of them across the
-register block, and without buffers its slew at SS was 0.379 ns against
-0.32 (run 36). Setup repair keeps a margin of 10 ps and hold repair one of 10 ps, so that
-release 1.0's own paths, whose worst setup slack is 10.8 ps at SS, are left
-as they are. Every cell that keeps its width is locked while the repair's
-cells are legalised, and only the nets whose pins changed are routed
-again.
+Release 1.1 was first made as an ECO on release 1.0's layout (run 36): the
+patch and netlist additions in eco/, flow/eco_error_tag.tcl and
+flow/eco_error_tag_fix.tcl, and the configuration
+signoff/rosefinch_pfs_eco1.toml. The mends and the SRAM derate (section
+Timing) change the RTL and the constraints of the whole layout, so the
+layout is built anew and the ECO is not used. Its files stay in the tree
+outside make and CI, and run at commit d602683.

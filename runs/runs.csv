@@ -59,3 +59,9 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 36_eco1_route,signoff,0.0109,,-0.0153,,,
 36_eco1_fix,detail_route,,,,,0,
 36_eco1_fix,signoff,0.0108,,0.0104,,0,16383
+37_place,place,-0.0025,,,,,
+37_cts,cts,-0.0303,,-0.0506,,,
+37_grt,global_route,0.0003,0.0,,0,,
+37_route,detail_route,,,,,0,
+37_eco,eco,-0.0064,,-0.0007,,0,
+37_fix2,signoff,0.0136,,0.0075,,0,16393
