@@ -417,10 +417,12 @@ not the target.
 RTL freeze
 ==========
 
-The RTL is frozen as it stands at commit fac7d7b (one write-data register
-per pair channel in the reorder buffer), from which every layout run since
-run 06 is built. A later RTL change needs a reason from a report, a review
-finding or a failing test, and its run record gives that reason.
+The RTL was frozen at commit fac7d7b (one write-data register per pair
+channel in the reorder buffer), from which every layout run from run 06 to
+run 36 is built. A later RTL change needs a reason from a report, a review
+finding or a failing test, and its run record gives that reason. Release
+1.1 changes the register block and the tracker for ``ERROR_TAG`` and for two
+faults that break the interface specification (run record "Run 37").
 
 Synthesis maps the RTL's unpacked arrays to flip-flops word by word before
 Yosys can widen them (flow/synth_memory.tcl). Left as memories, neighbouring
