@@ -115,7 +115,7 @@ The bench's `core_reset` and `errors` runs check both; each fails on the tracker
 mend and passes after it. Release 1.1 is a new layout, built by `make signoff` from its own
 RTL with the constraints' SRAM derate taken from the kit's spread. Release 1.1 is commit
 f20d0ef: its flow, scripts, RTL and bench are those of commit d82b2f2, at which run 37 ran,
-and its documents give run 37's figures. `signoff run
+and its documents give run 37's figures. The commits after it change documents only. `signoff run
 signoff/rosefinch_pfs.toml -j 12 -D variant=fix2 --release` on run 37's layout: **SIGNOFF
 PASS**, 29 checks passed with the release bars, among them `record` (19 of 19 figures equal to
 `runs/signoff.csv`).
